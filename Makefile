@@ -3,6 +3,17 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# A stage depends on the content of its sources, not on their dates: each
+# source has a checksum stamp that is rewritten only when the checksum
+# changes, so a file that is touched, or checked out again unchanged,
+# redoes nothing. Saved stages are dated as usual.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 include tools/tools.mk
 -include flow/cluster.mk
 -include flow/checks.mk
@@ -50,17 +61,6 @@ run-steps:
 	test $$failed -eq 0
 
 # tile
-
-# A stage depends on the content of its sources, not on their dates: each
-# source has a checksum stamp that is rewritten only when the checksum
-# changes, so a file that is touched, or checked out again unchanged,
-# redoes nothing. Saved stages are dated as usual.
-STAMPS := build/stamps
-content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
-
-$(STAMPS)/%.sha256: %
-	@mkdir -p $(@D)
-	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 TILE := build/tile
 TILE_SDC := constraints/tile.sdc

@@ -10,7 +10,7 @@ TILE_SLOW_LIB ?= build/tile/mma_tile_slow.lib
 TILE_FAST_LIB ?= build/tile/mma_tile_fast.lib
 TILE_GDS ?= build/tile/final.gds
 
-CLUSTER_SCRIPTS := flow/cluster/abstracts.tcl flow/cluster/libraries.tcl $(CLUSTER_SDC)
+CLUSTER_SCRIPTS := flow/cluster/abstracts.tcl flow/cluster/libraries.tcl $(CLUSTER_SDC) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 
 # the feed points, as sign-off's power sources
 CLUSTER_POWER ?= signoff/cluster_power.toml
@@ -42,55 +42,55 @@ cluster-gds: $(CLUSTER)/final.gds
 cluster-picture: $(CLUSTER)/2_floorplan.png $(CLUSTER)/3_pdn.png
 
 # the spine, with each tile a black box timed by its views
-$(CLUSTER)/synth.v: $(wildcard rtl/*.sv rtl/macros/*.sv) $(CLUSTER_SDC) tools/synth.tcl $(TILE_LEF) $(TILE_SLOW_LIB)
+$(CLUSTER)/synth.v: $(call content,$(wildcard rtl/*.sv rtl/macros/*.sv) $(CLUSTER_SDC) tools/synth.tcl $(TILE_LEF) $(TILE_SLOW_LIB))
 	mkdir -p $(CLUSTER)
 	$(CLUSTER_SYNTH_ENV) $(call synthesize,mma_cluster,$(CLUSTER_SDC),$(CLUSTER))
 
-$(CLUSTER)/2_floorplan.odb: $(CLUSTER_NETLIST) $(TILE_LEF) flow/cluster/floorplan.tcl flow/cluster/scan.tcl flow/common/scan.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/2_floorplan.odb: $(call content,$(CLUSTER_NETLIST) $(TILE_LEF) flow/cluster/floorplan.tcl flow/cluster/scan.tcl flow/common/scan.tcl $(CLUSTER_SCRIPTS))
 	mkdir -p $(CLUSTER)
 	$(CLUSTER_ENV) $(call layout,flow/cluster/floorplan.tcl,$(CLUSTER)/2_floorplan.log)
 
-$(CLUSTER)/3_pdn.odb $(CLUSTER_POWER) &: $(CLUSTER)/2_floorplan.odb flow/cluster/pdn.tcl flow/cluster/bumps.tcl
+$(CLUSTER)/3_pdn.odb $(CLUSTER_POWER) &: $(CLUSTER)/2_floorplan.odb $(call content,flow/cluster/pdn.tcl flow/cluster/bumps.tcl)
 	$(CLUSTER_ENV) POWER_SOURCES=$(CLUSTER_POWER) $(call layout,flow/cluster/pdn.tcl,$(CLUSTER)/3_pdn.log)
 
 # Early drop on the floorplan's grid under the estimated virus load, in
 # OpenROAD as at sign-off, with the map of each rail. TILE_POWER_MW puts the
 # power of the tile's own virus run in place of its estimate.
-$(CLUSTER)/reports/summary.txt: $(CLUSTER)/3_pdn.odb flow/cluster/ir.tcl flow/cluster/virus_load.tcl flow/cluster/bumps.tcl flow/cluster/abstracts.tcl
+$(CLUSTER)/reports/summary.txt: $(CLUSTER)/3_pdn.odb $(call content,flow/cluster/ir.tcl flow/cluster/virus_load.tcl flow/cluster/bumps.tcl flow/cluster/abstracts.tcl)
 	mkdir -p $(CLUSTER)/reports
 	$(CLUSTER_ENV) IR_DEF=$(CLUSTER)/3_pdn.def $(if $(TILE_POWER_MW),TILE_POWER_MW=$(TILE_POWER_MW)) openroad -no_splash -threads $(THREADS) -exit flow/cluster/ir.tcl > $(CLUSTER)/reports/ir.log 2>&1 \
 	  || { tail -n 30 $(CLUSTER)/reports/ir.log; false; }
 
-$(CLUSTER)/reports/%.ir_map.png: $(CLUSTER)/reports/summary.txt flow/cluster/ir_map.py
+$(CLUSTER)/reports/%.ir_map.png: $(CLUSTER)/reports/summary.txt $(call content,flow/cluster/ir_map.py)
 	$(PYTHON) flow/cluster/ir_map.py $(CLUSTER)/reports $(CLUSTER)/bumps $* 0.70 2.0 $@
 
-$(CLUSTER)/4_gplace.odb: $(CLUSTER)/3_pdn.odb flow/cluster/global_place.tcl flow/cluster/scan.tcl flow/common/scan.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/4_gplace.odb: $(CLUSTER)/3_pdn.odb $(call content,flow/cluster/global_place.tcl flow/cluster/scan.tcl flow/common/scan.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/global_place.tcl,$(CLUSTER)/4_gplace.log)
 
-$(CLUSTER)/5_dplace.odb: $(CLUSTER)/4_gplace.odb flow/cluster/detail_place.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/5_dplace.odb: $(CLUSTER)/4_gplace.odb $(call content,flow/cluster/detail_place.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/detail_place.tcl,$(CLUSTER)/5_dplace.log)
 
-$(CLUSTER)/6_cts.odb: $(CLUSTER)/5_dplace.odb flow/cluster/cts.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/6_cts.odb: $(CLUSTER)/5_dplace.odb $(call content,flow/cluster/cts.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/cts.tcl,$(CLUSTER)/6_cts.log)
 
-$(CLUSTER)/7_groute.odb: $(CLUSTER)/6_cts.odb flow/cluster/global_route.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/7_groute.odb: $(CLUSTER)/6_cts.odb $(call content,flow/cluster/global_route.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/global_route.tcl,$(CLUSTER)/7_groute.log)
 
-$(CLUSTER)/8_route.odb: $(CLUSTER)/7_groute.odb flow/cluster/detail_route.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/8_route.odb: $(CLUSTER)/7_groute.odb $(call content,flow/cluster/detail_route.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/detail_route.tcl,$(CLUSTER)/8_route.log)
 
-$(CLUSTER)/9_eco.odb: $(CLUSTER)/8_route.odb flow/cluster/eco.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/9_eco.odb: $(CLUSTER)/8_route.odb $(call content,flow/cluster/eco.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/eco.tcl,$(CLUSTER)/9_eco.log)
 
-$(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v &: $(CLUSTER)/9_eco.odb flow/cluster/final.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS)
+$(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v &: $(CLUSTER)/9_eco.odb $(call content,flow/cluster/final.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/final.tcl,$(CLUSTER)/final.log)
 
 # the cells', the SRAMs' and the tile's layouts merged under the routed cluster
-$(CLUSTER)/final.gds: $(CLUSTER)/final.def $(TILE_GDS) flow/cluster/merge_gds.py
+$(CLUSTER)/final.gds: $(CLUSTER)/final.def $(call content,$(TILE_GDS) flow/cluster/merge_gds.py)
 	PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) $(KLAYOUT) -zz -rd layout_def=$(CLUSTER)/final.def -rd layout_gds=$@ \
 	  -rd tile_gds=$(TILE_GDS) -r flow/cluster/merge_gds.py > $(CLUSTER)/final.gds.log 2>&1 || { tail -n 20 $(CLUSTER)/final.gds.log; false; }
 
-$(CLUSTER)/%.png: $(CLUSTER)/%.odb flow/cluster/picture.tcl flow/cluster/abstracts.tcl
+$(CLUSTER)/%.png: $(CLUSTER)/%.odb $(call content,flow/cluster/picture.tcl flow/cluster/abstracts.tcl)
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/cluster TILE_LEF=$(TILE_LEF) PICTURE_DEF=$(abspath $(CLUSTER)/$*.def) \
 	  PICTURE_FILE=$(abspath $@) PICTURE_HIDDEN_LAYERS="M1 M2" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/cluster/picture.tcl > $(CLUSTER)/$*.picture.log 2>&1
