@@ -9,23 +9,122 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Rounds of repair on extracted wires: what fails after routing is
-# repaired, the changed nets are routed again and extracted. The fillers
-# come out first, so that new cells find room, and go back in after.
-remove_fillers
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -output_drc $results/9_eco.drc.rpt]
-check_antennas -report_file $results/9_eco.antennas.txt
-
-set fill_cells {}
-foreach flavour {R L} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics.
+proc extract {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+
+proc violations {} {
+  list setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]
+}
+
+extract $results/9_eco.routed.spef
+set found [violations]
+puts "eco: before $found"
+
+# pins over a slew or load limit, from the timer's report
+proc limit_pins {} {
+  set text [with_output_to_variable report_text {report_check_types -violators -max_slew -max_capacitance}]
+  set pins {}
+  foreach line [split $report_text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next larger cell of the same function and flavour that may be used.
+proc larger_master {master} {
+  if {![regexp {^(.+?)x([0-9p]+)(f?)(_ASAP7_75t_[RLS]L?)$} [$master getName] -> base drive fast flavour]} {
+    return ""
+  }
+  set candidates {}
+  foreach other [[$master getLib] getMasters] {
+    if {[regexp "^${base}x\[0-9p\]+f?${flavour}\$" [$other getName]] && [$other getArea] > [$master getArea]
+        && ![dont_use [$other getName]]} {
+      lappend candidates [list [$other getArea] [$other getName]]
+    }
+  }
+  if {![llength $candidates]} {
+    return ""
+  }
+  return [lindex [lsort -real -index 0 $candidates] 0 1]
+}
+
+# One round on the routed cluster, of what fails alone: the fillers come
+# out, changed cells are placed between the standing ones, the routes of
+# nets whose cells changed are redone and the fillers go back in. Design
+# repair stays out for the reason given at global routing: a net over a
+# limit gets a larger driver instead, and a buffer where that is not enough.
+set limit_pins [limit_pins]
+if {[llength $limit_pins] || [dict get $found setup] < 0 || [dict get $found hold] < 0} {
+  remove_fillers
+  global_route -start_incremental
+  foreach pin $limit_pins {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set larger [larger_master [$inst getMaster]]
+    if {$larger ne ""} {
+      puts "eco: [$inst getName] from [[$inst getMaster] getName] to $larger for $pin"
+      replace_cell [get_cells [$inst getName]] $larger
+    }
+  }
+
+  # a buffer halfway where the wire itself is too slow
+  set buffers 0
+  foreach pin [limit_pins] {
+    set load [sta::sta_to_db_pin [get_pins $pin]]
+    set driver [sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]]
+    lassign [$load getAvgXY] - load_x load_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set middle [list [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]]
+    set label "eco_slew_[incr buffers]"
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4f_ASAP7_75t_R -location $middle \
+      -buffer_name $label -net_name $label
+    puts "eco: buffer at $middle for $pin"
+  }
+  if {[dict get $found setup] < 0} {
+    repair_timing -setup -setup_margin 5
+  }
+  if {[dict get $found hold] < 0} {
+    repair_timing -hold -hold_margin 5
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/9_eco.drc.rpt -verbose 1
+  check_antennas -report_file $results/9_eco.antennas.txt
+
+  set fill_cells {}
+  foreach flavour {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  extract $results/9_eco.repaired.spef
+  puts "eco: after [violations]"
+}
+
 check_supplies $results 9_eco
 
 write_db $results/9_eco.odb
