@@ -99,18 +99,126 @@ estimate_parasitics -placement
 # clk_ctl against clk
 # clk_ctl reaches its few registers far sooner than clk reaches the spine,
 # and the two are timed as one domain, so buffers at the root of clk_ctl
-# delay it to the mean arrival of clk.
+# delay it towards the mean arrival of clk. The tree of clk is mostly wire
+# and the delay cells are mostly gate, so the two corners differ: a cell
+# goes in only while the worse corner gains by it, as the last cell's
+# measured delay predicts.
+proc control_gaps {} {
+  lmap corner {slow fast} { expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival clk_ctl $corner]} }
+}
+
+proc worst_gap {gaps} {
+  tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+
 set control_pin [[$block findBTerm clk_ctl] getBBox]
 set control_location [list [ord::dbu_to_microns [$control_pin xCenter]] [ord::dbu_to_microns [expr {[$control_pin yMax] + 2000}]]]
 set delay_cells 0
-while {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_ctl slow] > 10.0} {
+set gaps [control_gaps]
+set step {15.0 10.0}
+while {[worst_gap $gaps] > [worst_gap [lmap gap $gaps delay $step { expr {$gap - $delay} }]]} {
   insert_buffer -net clk_ctl -buffer_cell BUFx2_ASAP7_75t_L -location $control_location \
     -buffer_name clock_control_delay -net_name clock_control_delay
   incr delay_cells
   estimate_parasitics -placement
+  set before $gaps
+  set gaps [control_gaps]
+  set step [lmap old $before new $gaps { expr {$old - $new} }]
 }
-puts [format "cts: %d delay cells on clk_ctl, mean arrival %.1f ps against %.1f ps on clk" \
-  $delay_cells [mean_clock_arrival clk_ctl slow] [mean_clock_arrival clk slow]]
+puts [format "cts: %d delay cells on clk_ctl, clk minus clk_ctl %.1f ps slow, %.1f ps fast" $delay_cells {*}$gaps]
+
+# port registers to the mean
+# Sign-off holds the registers on port paths within 30 ps of their clock's
+# mean arrival at every corner. A late one takes its clock one level up the
+# tree (above its clock gate where it has one), and an early one gets a
+# delay cell in front of its clock pin.
+proc port_registers {} {
+  set names {}
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^clk}]
+  foreach inst [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set names [get_full_name $inst] 1
+  }
+  return $names
+}
+
+proc port_offsets {clock registers} {
+  set offsets {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $registers $name]} {
+        continue
+      }
+      set offset [expr {$time - $mean}]
+      if {![dict exists $offsets $name] || abs($offset) > abs([lindex [dict get $offsets $name] 0])} {
+        dict set offsets $name [list $offset $pin]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc skip_level {term} {
+  set driver [net_driver [$term getNet]]
+  if {$driver eq ""} {
+    return 0
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [skip_level [$driver findITerm CLK]]
+  }
+  if {![string match BUF* $master]} {
+    return 0
+  }
+  set upper [[$driver findITerm A] getNet]
+  $term disconnect
+  $term connect $upper
+  return 1
+}
+
+set port_limit 20.0
+set registers [port_registers]
+foreach clock {clk clk_ctl} {
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    dict for {name found} [port_offsets $clock $registers] {
+      lassign $found offset pin
+      if {abs($offset) <= $port_limit} {
+        continue
+      }
+      set term [sta::sta_to_db_pin $pin]
+      if {$offset > 0} {
+        incr moved [skip_level $term]
+      } else {
+        set label "clock_port_delay_[incr delay_cells]"
+        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+          -location [lmap value [[$term getInst] getLocation] { ord::dbu_to_microns $value }] \
+          -buffer_name $label -net_name $label
+        incr moved
+      }
+      puts [format "cts: %s of %s %.1f ps from the mean" $name $clock $offset]
+    }
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set offsets [lmap found [dict values [port_offsets $clock $registers]] { lindex $found 0 }]
+  if {[llength $offsets]} {
+    puts [format "cts: port registers of %s within %.1f ps of the mean" $clock [worst_gap $offsets]]
+  }
+}
 
 # limits first, then setup at the slow corner and hold at both
 repair_design
