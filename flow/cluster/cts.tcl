@@ -72,7 +72,7 @@ foreach term $sram_pins {
     set leaf_buffer [lindex [lmap pin [$leaf getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
     set name "clock_[string map {. _ \\ {} [ {} ] {}} [$sram getName]]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     set parent_net [[$leaf_buffer findITerm A] getNet]
     set parent_buffer [lindex [lmap pin [$parent_net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
     [$buffer findITerm A] connect [[$parent_buffer findITerm A] getNet]
@@ -118,7 +118,7 @@ set gaps [control_gaps]
 set step {15.0 10.0}
 while {[worst_gap $gaps] > [worst_gap [lmap gap $gaps delay $step { expr {$gap - $delay} }]]} {
   insert_buffer -net clk_ctl -buffer_cell BUFx2_ASAP7_75t_L -location $control_location \
-    -buffer_name clock_control_delay -net_name clock_control_delay
+    -buffer_name clock_control_delay -net_name clock_control_delay_out
   incr delay_cells
   estimate_parasitics -placement
   set before $gaps
@@ -204,7 +204,7 @@ foreach clock {clk clk_ctl} {
         set label "clock_port_delay_[incr delay_cells]"
         insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
           -location [lmap value [[$term getInst] getLocation] { ord::dbu_to_microns $value }] \
-          -buffer_name $label -net_name $label
+          -buffer_name $label -net_name ${label}_out
         incr moved
       }
       puts [format "cts: %s of %s %.1f ps from the mean" $name $clock $offset]

@@ -2,9 +2,6 @@ source $::env(FLOW_DIR)/libraries.tcl
 source flow/common/checks.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/8_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -25,7 +22,13 @@ proc violations {} {
     fanout [sta::max_fanout_violation_count]
 }
 
+# The constraints come after the parasitics, as at sign-off, because the
+# port budgets count from the register nearest the mean arrival as the
+# extracted wires give it.
 extract $results/9_eco.routed.spef
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+set_propagated_clock [all_clocks]
 set found [violations]
 puts "eco: before $found"
 
@@ -97,7 +100,7 @@ if {[llength $limit_pins] || [dict get $found setup] < 0 || [dict get $found hol
     set middle [list [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]]
     set label "eco_slew_[incr buffers]"
     insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4f_ASAP7_75t_R -location $middle \
-      -buffer_name $label -net_name $label
+      -buffer_name $label -net_name ${label}_out
     puts "eco: buffer at $middle for $pin"
   }
   if {[dict get $found setup] < 0} {

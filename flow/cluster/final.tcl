@@ -2,9 +2,6 @@ source $::env(FLOW_DIR)/libraries.tcl
 source flow/common/checks.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/9_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # parasitics of the routed cluster, one set for every corner
@@ -13,7 +10,20 @@ write_spef $results/mma_cluster.spef
 read_spef -corner slow $results/mma_cluster.spef
 read_spef -corner fast $results/mma_cluster.spef
 
+# The constraints come after the parasitics, as at sign-off, because the
+# port budgets count from the register nearest the mean arrival as the
+# extracted wires give it.
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+set_propagated_clock [all_clocks]
+
 check_supplies $results final
+
+# A netlist reader takes a net and a cell of one name as a clash.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  require {[$block findInst [$net getName]] eq "NULL"} "final: net and cell both named [$net getName]"
+}
 check_constraints $results final
 
 write_db $results/final.odb
