@@ -103,6 +103,46 @@ check-tile-scan-fault:
 	! ( $(call simulate,tests/cases/scan_tile_fault.f,scan_tile_tb,$(CHECKS)/scan_fault/shift.log,$$(cat $(CHECKS)/scan_good/chains.txt)) )
 	grep "^FAIL  tile_scan_[0-9] " $(CHECKS)/scan_fault/shift.log
 
+# scan shift through every chain of the cluster's netlist, with the tile's
+# netlist in each tile instance
+
+.PHONY: check-cluster-scan check-cluster-scan-fault
+
+CLUSTER_SCAN_NETLIST ?= build/cluster/final.v
+CLUSTER_SCAN_TILE_NETLIST ?= $(TILE_SCAN_NETLIST)
+SCAN_CLUSTER := $(CHECKS)/scan_cluster
+
+# $(call cluster_scan,NETLIST,FOLDER,OPTIONS): cell models, copies of both
+# netlists and the traced chains. The first stages of the reset
+# synchronizers have an asynchronous clear and stay out of the chains.
+cluster_scan = mkdir -p $(2) && \
+  $(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(2)/cells > $(2)/cells.f && \
+  cp $(1) $(2)/netlist.v && cp $(CLUSTER_SCAN_TILE_NETLIST) $(2)/tile.v && \
+  $(PYTHON) scripts/scan_chains.py cluster_scan $(2)/netlist.v $(2)/chains.txt --block mma_tile=$(2)/tile.v $(3) \
+    --rtl rtl/mma_pkg.sv --rtl rtl/mma_cluster.sv --outside 'u_*_reset.sync_n*' --order $(2)/order.txt
+
+check-cluster-scan:
+	$(call cluster_scan,$(CLUSTER_SCAN_NETLIST),$(SCAN_CLUSTER))
+	$(call simulate,tests/scan_cluster.f,scan_cluster_tb,$(SCAN_CLUSTER)/shift.log,$$(cat $(SCAN_CLUSTER)/chains.txt))
+	grep -h -E "^(pass|note)  cluster_scan_" $(SCAN_CLUSTER)/shift.log
+
+# One link is cut in spine chain 18 and one in chain 11, inside a copy of
+# the tile that only u_tile_5 takes. The trace must find both cuts, and a
+# shift with the chains of the good netlists must lose the pattern on those
+# two chains alone.
+check-cluster-scan-fault:
+	$(call cluster_scan,$(CLUSTER_SCAN_NETLIST),$(SCAN_CLUSTER)_fault/good) > /dev/null
+	$(PYTHON) tests/cases/cut_cluster_scan.py $(SCAN_CLUSTER)_fault/good/order.txt $(CLUSTER_SCAN_NETLIST) \
+	  $(CLUSTER_SCAN_TILE_NETLIST) 18 100 11 2000 $(SCAN_CLUSTER)_fault
+	! ( $(call cluster_scan,$(SCAN_CLUSTER)_fault/cut.v,$(SCAN_CLUSTER)_fault,--block mma_tile_cut=$(SCAN_CLUSTER)_fault/tile_cut.v) ) \
+	  > $(SCAN_CLUSTER)_fault/trace.log
+	grep "^FAIL  cluster_scan_trace  chain 18 is cut after 100 flops" $(SCAN_CLUSTER)_fault/trace.log
+	grep "^FAIL  cluster_scan_trace  chain 11 is cut after 2000 flops" $(SCAN_CLUSTER)_fault/trace.log
+	! ( $(call simulate,tests/cases/scan_cluster_fault.f,scan_cluster_tb,$(SCAN_CLUSTER)_fault/shift.log,$$(cat $(SCAN_CLUSTER)_fault/good/chains.txt)) )
+	grep "^FAIL  cluster_scan_18 " $(SCAN_CLUSTER)_fault/shift.log
+	grep "^FAIL  cluster_scan_11 " $(SCAN_CLUSTER)_fault/shift.log
+	test "$$(grep -c "^FAIL  cluster_scan_" $(SCAN_CLUSTER)_fault/shift.log)" = 2
+
 # outputs known after reset, on the RTL
 
 check-tile-xprop check-cluster-xprop: check-%-xprop:

@@ -1,5 +1,4 @@
 -f build/checks/cells.f
--y rtl/macros
-+libext+.sv
+tests/scan_macro_shells.sv
 build/checks/scan_fault/cut.v
 tests/scan_tile_tb.sv
