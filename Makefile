@@ -17,6 +17,7 @@ $(STAMPS)/%.sha256: %
 include tools/tools.mk
 -include flow/cluster.mk
 -include flow/checks.mk
+-include flow/flat_timing.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -36,9 +37,9 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks; no failure stops the others.
-SIGNOFF_STEPS := tile-views cluster-final signoff-tile signoff-cluster check-latency \
+SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency \
   check-tile-xprop check-cluster-xprop check-tile-slvt check-cluster-slvt check-cluster-channels \
-  check-tile-skew check-cluster-skew check-tile-scan
+  check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing
 .PHONY: signoff signoff-tile signoff-cluster run-steps
 signoff:
 	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)"
