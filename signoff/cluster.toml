@@ -46,6 +46,11 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+[[allow]]
+what = "unread_input"
+names = ["ctl_araddr[0]", "ctl_araddr[1]", "ctl_awaddr[0]", "ctl_awaddr[1]"]
+reason = "control accesses are whole words, so the two low address bits are ignored"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
