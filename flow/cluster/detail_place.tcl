@@ -12,6 +12,23 @@ estimate_parasitics -placement
 # load and drive.
 buffer_ports
 
+# Setup repair rebuilds cones of logic, and once took the buffer of a port
+# into a gate, so the port buffers are kept as placed.
+set block [ord::get_db_block]
+set kept 0
+foreach port [$block getBTerms] {
+  if {[string match clk* [$port getName]] || [$port getSigType] ne "SIGNAL" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  foreach term [[$port getNet] getITerms] {
+    if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+      [$term getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "detail_place: $kept port buffers kept"
+
 # Slew, load and fanout first, then setup on estimated wires. The scan
 # enable and the test mode are held by case analysis, so their trees are
 # asked for. A fifth of each limit is kept in hand for the routes, since
