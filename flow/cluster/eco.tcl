@@ -71,15 +71,104 @@ proc larger_master {master} {
   return [lindex [lsort -real -index 0 $candidates] 0 1]
 }
 
+# clk_ctl against clk on extracted wires
+# The tree's wires were estimated at the clock tree stage, which put clk
+# about 18 ps later at SS than extraction does, while the delay cells of
+# clk_ctl are mostly gate and come out as estimated. Delay cells are taken
+# out of the chain at the port, or added there, while the worse corner
+# gains by it, each counted at the chain's mean delay a cell.
+proc pin_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "eco: no arrival of $clock at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc control_chain {} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[$block findBTerm clk_ctl] getNet]
+  while 1 {
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [string match clock_control_delay* [[$term getInst] getName]]} {
+        set next [$term getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+proc control_gaps {} {
+  lmap corner {slow fast} { expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival clk_ctl $corner]} }
+}
+
+proc worst_gap {gaps} {
+  tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+
+set block [ord::get_db_block]
+set control_pin [[$block findBTerm clk_ctl] getBBox]
+set control_location [list [ord::dbu_to_microns [$control_pin xCenter]] [ord::dbu_to_microns [expr {[$control_pin yMax] + 2000}]]]
+set chain [control_chain]
+require {[llength $chain] > 0} "eco: no delay cells on clk_ctl"
+set gaps [control_gaps]
+set steps [lmap corner {slow fast} {
+  set first [get_pins [[lindex $chain 0] getName]/A]
+  set last [get_pins [[lindex $chain end] getName]/Y]
+  expr {([pin_arrival $last $corner clk_ctl] - [pin_arrival $first $corner clk_ctl]) / [llength $chain]}
+}]
+set change 0
+foreach count {-1 -2 -3 -4 -5 1 2 3 4 5} {
+  if {$count > 0 && [llength $chain] - $count < 1} {
+    continue
+  }
+  set predicted [lmap gap $gaps step $steps { expr {$gap + $count * $step} }]
+  if {[worst_gap $predicted] < [worst_gap [lmap gap $gaps step $steps { expr {$gap + $change * $step} }]] - 1.0} {
+    set change $count
+  }
+}
+puts [format "eco: clk minus clk_ctl %.1f ps slow, %.1f ps fast, %.1f and %.1f ps a delay cell, %d cells out" \
+  {*}$gaps {*}$steps $change]
+set found [dict merge $found [list control $change]]
+
 # One round on the routed cluster, of what fails alone: the fillers come
 # out, changed cells are placed between the standing ones, the routes of
 # nets whose cells changed are redone and the fillers go back in. Design
 # repair stays out for the reason given at global routing: a net over a
 # limit gets a larger driver instead, and a buffer where that is not enough.
 set limit_pins [limit_pins]
-if {[llength $limit_pins] || [dict get $found setup] < 0 || [dict get $found hold] < 0} {
+if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < 0 || [dict get $found hold] < 0} {
   remove_fillers
   global_route -start_incremental
+
+  set port_net [[$block findBTerm clk_ctl] getNet]
+  for {set cell 0} {$cell < $change} {incr cell} {
+    set first [lindex $chain $cell]
+    set output [[$first findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] ne $first} {
+        $term disconnect
+        $term connect $port_net
+      }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $output
+  }
+  for {set cell 0} {$cell < -$change} {incr cell} {
+    insert_buffer -net clk_ctl -buffer_cell BUFx2_ASAP7_75t_L -location $control_location \
+      -buffer_name clock_control_delay -net_name clock_control_delay_out
+  }
+  if {$change != 0 && [$port_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$port_net getWire]
+  }
   foreach pin $limit_pins {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
     set inst [[sta::sta_to_db_pin $driver] getInst]
