@@ -46,6 +46,20 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through two flip-flops on clk, followed by two more that every core register sees"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n"]
+to = ["u_control_reset.sync_n"]
+modes = ["func"]
+reason = "rst_ctl_n is asserted asynchronously and released through two flip-flops on clk_ctl, followed by two more that every control register sees"
+
 [[allow]]
 what = "unread_input"
 names = ["ctl_araddr[0]", "ctl_araddr[1]", "ctl_awaddr[0]", "ctl_awaddr[1]"]
