@@ -17,17 +17,34 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -pitch 10.8 -offset 2.0
 
+# The rows in the channels between the reorder SRAMs are 5.6 um long, and
+# at the spine's pitch a rail there can end 4 um from its nearest strap,
+# where the SRAMs' clock buffers stand. Over the row of SRAMs and 8 um to
+# either side, M5 has a strap of each net every 2.16 um.
+set sram_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set sram_row_west [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $sram_boxes { $box xMin }]]] - 8.0}]
+set sram_row_east [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $sram_boxes { $box xMax }]]] + 8.0}]
+set dense_pitch 2.16
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -pitch $dense_pitch -offset [expr {$sram_row_west + 0.54}] \
+  -number_of_straps [expr {int(($sram_row_east - $sram_row_west) / $dense_pitch)}]
+
 # upper straps
 # M7 crosses the tiles' M6 pins, each net every 10 um. M8 and M9 carry power
-# only. Each net has a strap every 6.25 um, eight to a bump pitch, placed a
-# quarter pitch to either side of the bump lattice, so that a pad of 20 um
-# holds three straps of its own net each way and so nine feed points.
+# only, so their straps are as wide as the layer allows. Each net has a
+# strap every 6.25 um, eight to a bump pitch, placed a quarter pitch to
+# either side of the bump lattice, so that a pad of 20 um holds three straps
+# of its own net each way and so nine feed points.
 lassign [bump_lattice] columns rows bump_west bump_south
 set m7_width 0.544
 set m7_pitch 10.0
 add_pdn_stripe -grid cluster -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0 \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -starts_with POWER
-set upper_width 1.6
+set upper_width 2.0
 set upper_pitch [expr {$bump_pitch / 8}]
 set m8_offset [expr {fmod($bump_south - $upper_pitch / 4 + 2 * $bump_pitch, $upper_pitch)}]
 set m9_offset [expr {fmod($bump_west - $upper_pitch / 4 + 2 * $bump_pitch, $upper_pitch)}]
@@ -54,12 +71,12 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # reorder SRAMs
 # Their supply pins are M4 bars across the macro. The row of eight draws
-# 24 mW from a small area, so it has a dense grid of its own from M5 up to
-# M7, which joins the cluster's M8 straps.
+# 68 mW under the virus load from a small area, so it has a dense grid of
+# its own from M5 up to M7, which joins the cluster's M8 straps.
 define_pdn_grid -name sram -macro -cells fakeregfile_64x64 -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 1.08 -offset 0.5
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid sram -layer M7 -width $m7_width -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid sram -layer M7 -width $m7_width -pitch 2.0 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
