@@ -134,8 +134,9 @@ $(TILE)/final.gds: $(TILE)/final.def $(call content,flow/tile/merge_gds.py)
 $(TILE)/mma_tile.lef: $(TILE)/5_dplace.odb $(call content,flow/tile/abstract.tcl $(TILE_COMMON))
 	$(TILE_ENV) $(call layout,flow/tile/abstract.tcl,$(TILE)/abstract.log)
 
-# one timing view for each corner, each in a session of its own
-$(TILE)/mma_tile_%.lib: $(TILE)/final.odb $(TILE)/mma_tile.spef $(call content,flow/tile/timing_view.tcl $(TILE_COMMON))
+# one timing view for each corner, each in a session of its own; the views
+# are named targets, since the cluster's stamps cannot chain to a pattern
+$(foreach corner,slow typical fast,$(TILE)/mma_tile_$(corner).lib): $(TILE)/mma_tile_%.lib: $(TILE)/final.odb $(TILE)/mma_tile.spef $(call content,flow/tile/timing_view.tcl $(TILE_COMMON))
 	$(TILE_ENV) VIEW_CORNER=$* $(call layout,flow/tile/timing_view.tcl,$(TILE)/mma_tile_$*.log)
 
 # the netlist of the last stage that CI runs, against the RTL
