@@ -1,7 +1,7 @@
 # Command lines of the four tools. The Makefile names only these variables;
 # tools/README.rst says which tool runs which step.
 
-THREADS ?= 4
+THREADS ?= 8
 
 # $(call synthesize,TOP,SDC,FOLDER): netlist, stages for the equivalence check, reports
 synthesize = NUM_CORES=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 || { tail -n 20 $(3)/synth.log; false; }
