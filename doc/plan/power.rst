@@ -158,15 +158,15 @@ a tile's measured power needs (section *Early drop analysis*).
      - placed
    * - M9
      - vertical
-     - 1.6 um
+     - 2.0 um
      - 6.25 um
-     - 25.6%
+     - 32.0%
      - VDD 1.5625 um west of each bump column, VSS as far east
    * - M8
      - horizontal
-     - 1.6 um
+     - 2.0 um
      - 6.25 um
-     - 25.6%
+     - 32.0%
      - VDD 1.5625 um south of each bump row, VSS as far north
    * - M7
      - vertical
@@ -177,11 +177,14 @@ a tile's measured power needs (section *Early drop analysis*).
 
 The pitch of 6.25 um puts eight straps of a net in a bump pitch, so every
 pad holds three straps of its own net each way, and so nine feed points.
-``p / w`` is 3.9, which gives 3.3 mV (0.47%) of spreading on the present
-die. The width of 1.6 um stays below the 1.805 um from which the
-technology asks for two cuts on every via, and the gap of 1.525 um between
-a VDD and a VSS strap keeps the 1.0 um that wide metal needs. M8 and M9 carry no signals, so their cover
-costs no routing.
+``p / w`` is 3.1, which gives 2.6 mV (0.38%) of spreading on the present
+die. The width of 2.0 um is the widest that the layers allow. It lies above
+the 1.805 um from which the technology asks for two cuts on every via,
+which the via arrays between M8 and M9 have, and the gap of 1.125 um between
+a VDD and a VSS strap keeps the 1.0 um that wide metal needs. M8 and M9
+carry no signals, so their cover costs no routing. The first design had
+1.6 um straps, and the routed cluster's drop at the reorder SRAMs called
+for the wider ones (see the run record on the SRAM row).
 
 M7 carries a tile's current from the M8 straps down to its M6 pins. A
 tile's density is 39.55 mW over 18,476 um2, or 3.1 uA/um2 at 0.70 V.
@@ -211,11 +214,16 @@ every 5.4 um (so that the rows of the middle channel reach both nets), and
 M6 straps of 0.288 um with each net every 10.8 um. M7 crosses the M6
 straps.
 
-The eight reorder SRAMs draw 24 mW from one row of 8.36 x 28.0 um macros
-in the middle of the spine. Their supply pins are M4 bars across each
-macro. Each has a grid of its own: M5 straps of 0.12 um every 1.08 um
-that join the bars, M6 straps of 0.288 um every 2.16 um, and M7 straps of
-0.544 um every 4.0 um, which meet the cluster's M8 straps.
+The eight reorder SRAMs stand in one row of 8.36 x 28.0 um macros at the
+east end of the spine, 7.8 um apart. Sign-off charges each its Liberty
+power plus the 3 mW of the budget, 8.5 mW under the virus load, so the row
+draws 68 mW. Their supply pins are M4 bars across each macro. Each has a
+grid of its own: M5 straps of 0.12 um every 1.08 um that join the bars,
+M6 straps of 0.288 um every 2.16 um, and M7 straps of 0.544 um every
+2.0 um, which meet the cluster's M8 straps. The rows in the channels
+between them are 5.6 um long, so over the row and 8 um to either side the
+spine's M5 has a strap of each net every 2.16 um, and no rail end there
+lies more than about 1 um from a strap of its net.
 
 Tile grid
 ---------
@@ -439,5 +447,9 @@ abstract must therefore give its supply pins in such pieces. The spreading
 in M8 and M9 from the pads is most of the rest, as the derivation above
 expects.
 
-Not yet analysed are the drop under the placed spine's own activity and
-the tile's drop below its pins, which the tile's own analysis covers.
+The routed cluster was then analysed by sign-off under the simulated
+virus activity of the whole cluster (0.6 W). It read 2.13% on VSS in the
+channels between the reorder SRAMs, where the floorplan analysis had
+assumed a third of the SRAMs' power, and 1.44% once M8 and M9 were widened
+and the grid over the SRAM row made denser (run record on the SRAM row).
+The tile's drop below its pins is covered by the tile's own sign-off.

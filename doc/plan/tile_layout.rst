@@ -230,8 +230,9 @@ spacing.
      - 300 of 1,052 (28.5%)
 
 The global route of the tile, with these straps in, ended without
-overflow (Results). The tile's static drop has not yet been analysed. The
-specification estimates it at 0.25% against its share of 0.4%.
+overflow (Results). The specification estimates the tile's static drop at
+0.25% against its share of 0.4%, and the tile's sign-off reads 0.236% after
+the hot-spot work (run record of the tile's hot spot).
 
 Clock gating and scan
 ---------------------
