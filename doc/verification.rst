@@ -471,3 +471,50 @@ mismatch paths of the two march tests, which need a faulty memory, and the
 bypass of the reset synchronizer in test mode.
 
 No run is known to fail on the RTL, so ``signoff/pending`` lists no bench run. A run that fails is listed there with its reason, one row per run.
+
+Netlist checks
+--------------
+
+The sign-off command does not trace scan chains or time the cluster with
+the tiles' own cells and wires, so the project checks these itself. Each
+check prints one line for each item and fails on a miss, and each was seen
+to fail on a planted fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - planted fault
+   * - ``make check-tile-scan``
+     - traces both chains of the routed tile through the scan flops' SI and
+       QN pins and shifts a pattern through each in the simulator, with
+       ``scan_en`` and ``test_mode`` high
+     - one link cut: the trace names the chain, and the shift with the good
+       chains loses the pattern
+   * - ``make check-cluster-scan``
+     - the same for all 21 chains of the routed cluster, each followed into
+       a tile copy at its ``scan_in`` pin, through the tile's own netlist and
+       out again; both clocks run with aligned edges
+     - one link cut in spine chain 18 and one in chain 11 inside one tile
+       copy: both are named, and only those two chains lose the pattern
+   * - ``make check-tile-xprop``, ``make check-cluster-xprop``
+     - no control output is unknown after reset, in the four-state
+       simulator on the RTL
+     - one reset taken out of a copy of the RTL
+   * - ``make check-flat-timing``
+     - times the routed cluster with each tile copy by the tile's routed
+       netlist and its parasitics, setup and hold at SS and FF in function
+       and shift, one corner a session
+     - a 100 fF load on one register output inside ``u_tile_5`` fails setup
+       there
+
+The shift simulations use empty shells for the memories, since no chain
+passes through one and their read data reach only inputs that
+``scan_en`` overrides. With the kit's memory models a tile's shift ran over
+a hundred times slower, and the reorder buffers' checks of a read and a
+write of one word fired on the shifted patterns. The shift is a
+zero-delay simulation on a netlist with its clock tree, so a race between
+clock branches could in principle pass or fail it for the wrong reason.
+The flat timing counts the port budgets from the spine's own registers, as
+sign-off does with each tile as a black box.
