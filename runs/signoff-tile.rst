@@ -70,3 +70,10 @@ which are not judged. The SRAMs have no layout in the kit and are taken as
 their LEF pins in DRC and LVS. The power of the SRAMs is their Liberty power
 plus the figure that the specification sets for each, so the drop is an
 estimate and errs high.
+
+The tile was built again from an empty build folder on a new machine at
+commit ``852aee8`` (its sources unchanged since ``7e55958``) and judged by
+the whole sign-off again (``make signoff-tile``, ``-j 4``). Every figure of
+``runs/signoff.csv`` came out the same, up to the rounding of the file, and
+the verdict was ``SIGNOFF OPEN tile (not signed off): 27 passed; open:
+mutants``, with the record check among the 27.
