@@ -2,7 +2,8 @@ Runs
 ====
 
 The RTL is frozen from commit ``dedbeee`` on, after the tile's whole
-sign-off and the cluster's first route called for no RTL change.
+sign-off and the cluster's first route called for no RTL change. The
+cluster's whole sign-off called for none either.
 
 One row for each run that decided something, at the commit it ran on.
 WNS and TNS are setup at SS in function, hold is the worst hold slack at
@@ -115,7 +116,7 @@ netlists that the repository does not hold in that form.
      - signoff-tile
    * - early drop, tile supply pins cut into 10 um pieces
      - cluster
-     - (this commit)
+     - 13e9364
      - power grid, 0.74% worst at 65.2 mW a tile
      - --
      - --
@@ -135,3 +136,40 @@ netlists that the repository does not hold in that form.
      - 0
      - --
      - --
+   * - tile rebuilt on a new machine, whole sign-off
+     - tile
+     - 852aee8
+     - sign-off, 27 checks passed, mutants open (tool); every figure as at
+       7e55958
+     - +23.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 6,324
+     - signoff-tile
+   * - cluster, first whole sign-off
+     - cluster
+     - d622339
+     - sign-off; drop 2.13% on VSS, a port without buffer, and two
+       configuration misses (unread address bits, reset crossings) failed;
+       slack and clocks passed
+     - +37.3 (flow)
+     - 0
+     - +6.5 (flow)
+     - 0
+     - 0
+     - --
+     - cluster-ir-sram-row
+   * - cluster with the denser grid at the SRAM row, whole sign-off
+     - cluster
+     - 1852956
+     - sign-off, 27 checks passed, mutants and levels open (tool),
+       record failed for want of cluster rows; drop 1.44%
+     - +16.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,997
+     - signoff-cluster
