@@ -30,7 +30,13 @@ The second run, on ``1852956``, passed every check but three:
 The mutation check is open for the tool fault that the tile has too, and
 the levels check is open because the tile's own verdict is open for that
 same reason. The record check failed only because ``runs/signoff.csv`` had
-no cluster rows yet. A third run with ``--record`` (``-j 12``) wrote them.
+no cluster rows yet. A third run on the same layout, ``signoff run
+signoff/cluster.toml -j 12 --record --only`` with every check but drc,
+wrote the 26 main figures of the cluster to ``runs/signoff.csv``; each was
+the second run's. It ended ``SIGNOFF PARTIAL cluster (not signed off): 26
+passed; open: mutants, levels; not applicable: record; not run: frozen,
+antenna, drc, rebuilt, faults``. No whole run has yet compared the cluster
+against these rows.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +78,7 @@ no cluster rows yet. A third run with ``--record`` (``-j 12``) wrote them.
 Notes from the run: the tiles are timed by their Liberty views and traced
 to their pins in LVS, and paths through the reorder SRAMs are estimates,
 since their views are typical only. The DRC deck ran on a fifth of the die
-in 10 um windows (409 windows, most of the run's time), and 555,829
+in 10 um windows (409 windows, about 70 of the run's 110 minutes), and 555,829
 markers lie in rules that stock blocks also break, which are not judged.
 The own checks on the same layout passed: scan shift through all 21
 chains, flat timing (+17.9 ps setup at SS and +9.2 ps hold at FF, both

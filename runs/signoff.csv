@@ -1,4 +1,30 @@
 name,figure,value
+cluster,bench_accumulator_reads_per_tile_cycle,0
+cluster,bench_accumulator_writes_per_tile_cycle,0.5
+cluster,bench_cycles,6690
+cluster,bench_macs_per_cycle,256
+cluster,bench_out_beats_per_cycle,1
+cluster,bench_queue_reads_per_tile_cycle,1
+cluster,bench_queue_writes_per_tile_cycle,0.5
+cluster,bench_reorder_reads_per_port_cycle,1
+cluster,bench_reorder_writes_per_port_cycle,1
+cluster,bench_src_beats_per_cycle,1
+cluster,bench_virus_end_ns,6359
+cluster,bench_virus_start_ns,5559
+cluster,bench_weight_reads_per_tile_cycle,1
+cluster,cell_area_um2,10997
+cluster,core_area_um2,123206
+cluster,die_area_um2,202074
+cluster,excepted_endpoints,16
+cluster,exceptions,7
+cluster,hold_slack_ns,0.010552
+cluster,max_delays_ns,0.5
+cluster,period_ns,1
+cluster,power_mw,605.941
+cluster,setup_slack_ns,0.016053
+cluster,synth_cells,40623
+cluster,timed_endpoints,72854
+cluster,wire_length_um,1.04267e+06
 tile,bench_accumulator_reads_per_tile_cycle,0
 tile,bench_accumulator_writes_per_tile_cycle,0.5
 tile,bench_cycles,6690
