@@ -53,9 +53,9 @@ against these rows.
    * - clock skew at the registers
      - 52.0 ps
      - 100 ps
-   * - port registers off the mean arrival (port_skew)
-     - 34.0 ps
-     - judged by sign-off's clocks check, which passed
+   * - port registers off the mean arrival, func (shift)
+     - 22.9 ps (34.0 ps)
+     - 50 ps (500 ps)
    * - clock slew at the registers, TT
      - 53.6 ps
      - 60 ps
