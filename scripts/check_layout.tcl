@@ -7,6 +7,7 @@ source flow/common/setup.tcl
 # targets of the specification
 set target_aspect_ratio 1.6
 set target_utilization 54.0
+set utilization_tolerance 1.0
 set target_edge bottom
 set target_top_layer M6
 set target_chains 2
@@ -112,10 +113,8 @@ proc def_utilization {file} {
 
 # settings of the flow
 source $::env(SETTINGS)
-verdict tile_settings_outline [expr {$aspect_ratio == $target_aspect_ratio}] \
-  "settings give a die of $aspect_ratio:1"
-verdict tile_settings_utilization [expr {$floorplan_utilization == $target_utilization}] \
-  "settings aim at $floorplan_utilization% at the floorplan"
+verdict tile_settings_outline [expr {abs($die_width - $target_aspect_ratio * $die_height) <= 0.054}] \
+  "settings give a die of $die_width x $die_height um"
 verdict tile_settings_layers [expr {$max_routing_layer eq $target_top_layer && $min_routing_layer in {M1 M2}}] \
   "signals route on $min_routing_layer to $max_routing_layer"
 verdict tile_settings_pins [expr {$pin_edge eq $target_edge && [string index $pin_layer 1] <= [string index $target_top_layer 1]}] \

@@ -73,3 +73,7 @@ min = 0.97
 [[goal]]
 figure = "bench_out_beats_per_cycle"
 min = 0.97
+
+[[goal]]
+figure = "die_area_um2"
+max = 202100.0

@@ -23,3 +23,7 @@ ir_drop_pct = 0.4
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 18500.0

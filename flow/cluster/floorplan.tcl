@@ -12,25 +12,23 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# Macro x positions are multiples of 0.576 um, where the tracks of M1, M3, M5
-# and M7 repeat together, so the tile's pins fall on the cluster's tracks.
+# Outline and tile pitch, fixed since RTL freeze (the derivation is in the
+# plan, Floorplan): four tiles of 171.936 x 107.46 um a row at a pitch of
+# 181.44 um, channels of 9.504 um, half a channel at the west and east ends,
+# and a spine of 234 rows for 1,465 east-west wires on M4 and M6. Macro x
+# positions are multiples of 0.576 um, where the tracks of M1, M3, M5 and M7
+# repeat together, so the tile's pins fall on the cluster's tracks.
 set column_grid 0.576
-
-# tile pitch with channels of at most 10 um
-set tile_pitch [expr {floor(($tile_width + 10.0) / $column_grid) * $column_grid}]
-set channel [expr {$tile_pitch - $tile_width}]
-
-# Half a channel at the west and east ends keeps the channel pitch across
-# clusters placed side by side.
-set margin [expr {ceil($channel / 2 / $column_grid) * $column_grid}]
-
-# spine of 234 rows for 1,465 east-west wires on M4 and M6
+set tile_pitch 181.44
+set channel 9.504
+set margin 5.184
 set row_height 0.27
-set spine_height [expr {234 * $row_height}]
-
-# outline
-set die_width [expr {2 * $margin + 4 * $tile_width + 3 * $channel}]
-set die_height [expr {2 * $tile_height + $spine_height}]
+set spine_height 63.18
+set die_width 726.624
+set die_height 278.1
+if {abs($tile_width - 171.936) > 1e-6 || abs($tile_height - 107.46) > 1e-6} {
+  error "the tile's abstract is $tile_width x $tile_height um, not the fixed 171.936 x 107.46 um"
+}
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height}]
 initialize_floorplan \

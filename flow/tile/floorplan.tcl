@@ -26,20 +26,13 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 
-# Outline: the fewest rows whose die, at the aspect ratio and rounded to
-# whole sites, gives a core that the cells and SRAMs fill to no more than
-# the starting utilization. The core keeps one row off the die edge.
-set core_needed [expr {$cell_area * 100.0 / $floorplan_utilization}]
-set rows [expr {int(sqrt($core_needed / $aspect_ratio) / $row_height) - 2}]
-while 1 {
-  set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-  set sites [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
-  if {$rows * $row_height * $sites * $site_width >= $core_needed} {
-    break
-  }
-  incr rows
+# the fixed outline, in whole rows and sites
+set rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
+set sites [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
+if {abs($rows * $row_height + 2 * $core_margin - $die_height) > 1e-6 ||
+    abs($sites * $site_width + 2 * $core_margin - $die_width) > 1e-6} {
+  error "the outline $die_width x $die_height um is not whole rows and sites"
 }
-set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

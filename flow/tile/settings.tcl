@@ -1,9 +1,9 @@
-# outline: a 1.6:1 die whose core the cells, scan flops included, and the
-# SRAMs fill to the starting utilization; the port edge is at the south
-set aspect_ratio 1.6
+# Outline, fixed since RTL freeze: the 1.6:1 die whose core the frozen
+# netlist's cells, scan flops included, and SRAMs filled to 54% (the
+# derivation is in the plan, Floorplan). The port edge is at the south.
+set die_width 171.936
+set die_height 107.46
 set core_margin 0.27
-set floorplan_utilization 54.0
-set utilization_tolerance 1.0
 
 # macros
 set macro_halo 2.0
