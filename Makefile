@@ -29,6 +29,7 @@ RTL := $(wildcard rtl/*.sv)
 .PHONY: ci model function-tile function-cluster early-tile early-cluster
 # Continuous integration: every step runs, and the run fails if any failed.
 CI_STEPS := function-tile function-cluster check-latency check-latency-fault \
+  check-tile-regs-rewrite check-tile-regs-rewrite-fault \
   check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault \
   tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
   check-tile-slvt check-slvt-fault
@@ -37,7 +38,7 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks; no failure stops the others.
-SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency \
+SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency check-tile-regs-rewrite \
   check-tile-xprop check-cluster-xprop check-tile-slvt check-cluster-slvt check-cluster-channels \
   check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing
 .PHONY: signoff signoff-tile signoff-cluster run-steps
@@ -188,6 +189,22 @@ check-tile-layout-faults: $(TILE)/$(TILE_CHECKED).odb $(call content,scripts/che
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function-tile function-cluster: function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/ci-$*
+
+# The staging write of tile_regs was rewritten with constant selects after
+# RTL freeze. Each form, synthesized, is proved equal to the other's RTL; the
+# fault run swaps two words of the rewritten form and must fail.
+.PHONY: check-tile-regs-rewrite check-tile-regs-rewrite-fault
+check-tile-regs-rewrite:
+	tools/rewrite_equivalence.sh build/checks/tile_regs_rewrite tile_regs rtl/mma_pkg.sv \
+	  tests/equivalence/tile_regs_frozen.sv rtl/tile_regs.sv $(TILE_LIBERTY)
+
+check-tile-regs-rewrite-fault:
+	mkdir -p build/checks/tile_regs_fault
+	sed -e 's/2.d1: *staging\[63:32\]/2'"'"'d1:    staging[95:64]/' -e 's/2.d2: *staging\[95:64\]/2'"'"'d2:    staging[63:32]/' \
+	  rtl/tile_regs.sv > build/checks/tile_regs_fault/tile_regs.sv
+	! cmp -s rtl/tile_regs.sv build/checks/tile_regs_fault/tile_regs.sv
+	! tools/rewrite_equivalence.sh build/checks/tile_regs_rewrite_fault tile_regs rtl/mma_pkg.sv \
+	  tests/equivalence/tile_regs_frozen.sv build/checks/tile_regs_fault/tile_regs.sv $(TILE_LIBERTY)
 
 # Source pin to queue write within six edges, grant and credit on one edge.
 # The fault run asks for five edges and must fail.

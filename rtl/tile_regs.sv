@@ -175,8 +175,12 @@ module tile_regs
           TARGET_GROUPS: groups <= checked_data[6:0];
           TARGET_BATCH:  batch <= checked_data[7:0];
           TARGET_WEIGHT: begin
-            if (checked_address[3:2] != 2'd3)
-              staging[32*checked_address[3:2] +: 32] <= checked_data;
+            case (checked_address[3:2])
+              2'd0:    staging[31:0] <= checked_data;
+              2'd1:    staging[63:32] <= checked_data;
+              2'd2:    staging[95:64] <= checked_data;
+              default: ;
+            endcase
           end
           default: ;
         endcase
