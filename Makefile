@@ -45,8 +45,12 @@ SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-laten
 signoff:
 	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)"
 
+# SIGNOFF_FLAGS=--release for a release; SIGNOFF_JOBS sets the sign-off
+# command's parallel jobs apart from the layout's thread count.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 signoff-tile signoff-cluster: signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$*
 
 run-steps:
 	@passed=0; failed=0; \
