@@ -25,3 +25,9 @@ equivalence = mkdir -p $(4) && \
 # $(call simulate,FILELIST,TOP,LOG,PLUSARGS): a four-state simulation; exits
 # with an error on $error or a failed assertion
 simulate = poppy sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 || { tail -n 20 $(3); false; }
+
+# ---- gate-level runs of the whole cluster ----
+
+# $(call simulate_gates,FILELIST,TOP,LOG,PLUSARGS): as simulate, within
+# THREADS threads, since without a cap the simulator takes every core
+simulate_gates = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1 || { tail -n 20 $(3); false; }
