@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/cluster.mk
 -include flow/checks.mk
 -include flow/flat_timing.mk
+-include flow/bist_netlist.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -40,7 +41,8 @@ ci:
 # and the project's own checks; no failure stops the others.
 SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency check-tile-regs-rewrite \
   check-tile-xprop check-cluster-xprop check-tile-slvt check-cluster-slvt check-cluster-channels \
-  check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing
+  check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing \
+  check-bist-netlist check-bist-netlist-fault
 .PHONY: signoff signoff-tile signoff-cluster run-steps
 signoff:
 	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)"
