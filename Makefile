@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/flat_timing.mk
 -include flow/bist_netlist.mk
+-include flow/pictures.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -29,13 +30,32 @@ RTL := $(wildcard rtl/*.sv)
 
 .PHONY: ci model function-tile function-cluster early-tile early-cluster
 # Continuous integration: every step runs, and the run fails if any failed.
-CI_STEPS := function-tile function-cluster check-latency check-latency-fault \
+# Three lanes run side by side, so that the mutation checks fit the time:
+# the cluster's function checks, the tile's with the simulations, and the
+# layout steps. Only the layout lane writes content stamps.
+CI_LANE_CLUSTER := function-cluster
+CI_LANE_TILE := function-tile check-latency check-latency-fault \
   check-tile-regs-rewrite check-tile-regs-rewrite-fault \
-  check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault \
-  tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
+  check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault
+CI_LANE_LAYOUT := tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
   check-tile-slvt check-slvt-fault
+CI_STEPS := $(CI_LANE_CLUSTER) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
+CI_LOGS := build/ci
 ci:
-	@$(MAKE) --no-print-directory run-steps STEPS="$(CI_STEPS)"
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_CLUSTER)" SIGNOFF_JOBS=5 > $(CI_LOGS)/cluster.log 2>&1 & cluster=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_TILE)" SIGNOFF_JOBS=4 > $(CI_LOGS)/tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_LAYOUT)" > $(CI_LOGS)/layout.log 2>&1 & layout=$$!; \
+	wait $$cluster || true; wait $$tile || true; wait $$layout || true; \
+	passed=0; failed=0; \
+	for lane in cluster tile layout; do \
+	  echo "ci: lane $$lane"; cat $(CI_LOGS)/$$lane.log; \
+	  counts=$$(tail -n 1 $(CI_LOGS)/$$lane.log); \
+	  [[ "$$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]] || { echo "ci: lane $$lane ended without its counts"; failed=$$((failed + 1)); continue; }; \
+	  passed=$$((passed + $${BASH_REMATCH[1]})); failed=$$((failed + $${BASH_REMATCH[2]})); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks; no failure stops the others.
@@ -194,7 +214,7 @@ check-tile-layout-faults: $(TILE)/$(TILE_CHECKED).odb $(call content,scripts/che
 # The sign-off command's function checks on the sources, at both levels.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function-tile function-cluster: function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/ci-$*
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$*
 
 # The staging write of tile_regs was rewritten with constant selects after
 # RTL freeze. Each form, synthesized, is proved equal to the other's RTL; the
