@@ -3,47 +3,314 @@ Integration notes
 
 Trutnov-MMA (``mma_cluster``) is one expert matrix cluster, placed 96
 times on the chip. It contains eight copies of the hardened tile
-(``mma_tile``). These notes give what the chip team needs to place, clock,
-reset, power and connect the cluster. The ports and the link protocols are
-given in *Trutnov-MMA interface*, and the sizes below are planned figures,
-which *Cluster floorplan* and *Tile layout* give exactly as the layout
-settles.
+(``mma_tile``) on either side of a spine. These notes give what the chip
+team needs to place, power, clock, reset, connect and test the cluster. The
+ports and the link protocols are given in *Trutnov-MMA interface*, the
+floorplan in *Cluster floorplan* and the grid in *Cluster power grid*.
 
-Outline and pins
-----------------
+Each figure names the run that made it. Three runs are quoted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name used here
+     - run
+     - record
+   * - sign-off 1852956
+     - the cluster's whole sign-off on the layout of commit ``1852956``
+     - ``runs/signoff-cluster.rst``, ``runs/signoff.csv``
+   * - sign-off 7e55958
+     - the tile's whole sign-off on commit ``7e55958``, repeated with the
+       same figures on ``852aee8``
+     - ``runs/signoff-tile.rst``, ``runs/signoff.csv``
+   * - rebuild 665411a
+     - both levels rebuilt from synthesis to GDS after the staging write of
+       ``tile_regs`` was rewritten (commit ``665411a``), with the flow's own
+       reports; not yet judged by sign-off
+     - the flow's reports under ``build/``
+
+A figure marked *release run* is to be taken from the release run, which
+replaces the figures of the runs above. The design is not signed off (see
+the README).
+
+Outline and layers
+------------------
 
 .. list-table::
    :header-rows: 1
 
    * - block
-     - outline (planned)
+     - outline
+     - area
      - signal layers
      - power
    * - cluster
-     - about 666 x 266 um, a rectangle with no core margin
+     - 726.624 x 278.1 um, core equal to the die
+     - 202,074 um2 (sign-off goal at most 202,100 um2)
      - M1 to M7
-     - M8 and M9 straps, bumps on M9
+     - M7 to M9 straps, bumps on M9
    * - tile
-     - 156 x 97.2 um (1.6 to 1), port edge facing the spine
+     - 171.936 x 107.46 um, 1.6 to 1, port edge facing the spine
+     - 18,476 um2 (sign-off goal at most 18,500 um2)
      - M1 to M6
      - M6 straps as its supply pins
+
+Both outlines are fixed numbers in the floorplan scripts since commit
+``643934a``, and the cluster's floorplan stops if the tile's abstract has
+any other size. The areas are those of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
-   * - ``src0_*`` to ``src3_*``
-     - west, within the spine's height
-   * - ``out0_*`` to ``out3_*``
-     - east, within the spine's height
-   * - ``ctl_*``, ``clk``, ``clk_ctl``, ``rst_n``, ``rst_ctl_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - south, in the middle channel of the lower row of tiles
+   * - layer over the cluster
+     - use by the cluster
+     - use by the chip
+   * - M1 to M6
+     - cells, signals, rails and spine straps, and the tiles
+     - none
+   * - M7
+     - signals, and vertical straps of 0.544 um, each net every 10 um
+     - none
+   * - M8
+     - horizontal power straps of 2.0 um, each net every 6.25 um, ending on
+       the west and east edges
+     - none
+   * - M9
+     - vertical power straps of 2.0 um, each net every 6.25 um
+     - the bumps, which land on them
 
-The cluster's signals stay on M1 to M7, and M8 and M9 carry its power
-only. The end strips of half a channel at its west and east edges keep the
-channel pitch between clusters placed side by side.
+The chip routes no signal over the cluster. The cluster's M8 and M9 carry
+power only, and its straps cover 64% of each of the two layers, so the
+chip takes both layers as blocked over the whole die. The cluster is fed
+through its bumps alone, which is what its drop analysis assumes.
+
+Placement of the copies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster was laid out and analysed in orientation R0, with the source
+ports on the west edge. Its bump lattice is centred on the die (section
+*Bumps and feed points*), so copies placed side by side keep one uniform 50 um
+lattice only when the cluster pitch is a multiple of 50 um. Abutted
+copies would put the nearest bumps of two neighbours 26.624 um apart east
+and west and 28.1 um apart north and south. The smallest such pitch is
+750 x 300 um, which leaves gaps of 23.376 um and 21.9 um between copies
+and gives 96 copies 21.6 mm2 of the chip. A chip that needs a different
+pitch must have the cluster's grid stage lay the lattice again, because the
+feed points of sign-off's drop analysis are derived from it. No mirrored
+copy has been analysed.
+
+Pins
+----
+
+All 1,038 signal pins lie on the die's edge, two tracks apart, on the
+layers that the grid stage offers: M4 and M6 on the west and east edges,
+M5 and M7 on the south edge. The spans below are those of rebuild
+665411a. The pin placer places them again on every run, so the chip takes
+the pin positions from the cluster's abstract of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - bits
+     - edge
+     - span (um)
+     - layers used
+   * - ``src0_*``
+     - 78
+     - west
+     - y 113.916 to 121.308
+     - M4
+   * - ``src3_*``
+     - 78
+     - west
+     - y 126.108 to 133.500
+     - M4
+   * - ``src2_*``
+     - 78
+     - west
+     - y 133.596 to 140.988
+     - M4
+   * - ``src1_*``
+     - 78
+     - west
+     - y 141.084 to 148.476
+     - M4
+   * - ``out1_*``
+     - 139
+     - east
+     - y 108.444 to 121.692
+     - M4
+   * - ``out0_*``
+     - 139
+     - east
+     - y 121.788 to 135.036
+     - M4
+   * - ``out2_*``
+     - 139
+     - east
+     - y 135.132 to 148.380
+     - M4
+   * - ``out3_*``
+     - 139
+     - east
+     - y 148.476 to 161.724
+     - M4
+   * - ``ctl_*``, ``clk``, ``clk_ctl``, ``rst_n``, ``rst_ctl_n``,
+       ``scan_en``, ``test_mode``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - 170
+     - south
+     - x 358.608 to 367.952, in the middle channel of the lower row of
+       tiles
+     - M5 (96), M7 (74)
+
+The west and east pins lie within the spine (y 107.46 to 170.64), where
+the source router and the output receiver of each port connect. Every
+layer up to M7 is used inside the cluster, so their wires end at the
+pins.
+
+Power
+-----
+
+The cluster has two supply nets, ``VDD`` and ``VSS``, with no power
+switch and no other domain. Its supply pins are its M9 straps, on which
+the bumps land. Sign-off analyses the drop at its typical
+corner, with a supply of 0.70 V.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+Bumps on a 50 um pitch cover the cluster in a checkerboard of ``VDD`` and
+``VSS``. The lattice has 15 columns and 6 rows, centred on the die, with
+the first centre at (13.312, 14.05) um. ``VDD`` takes the sites whose
+column and row numbers add up to an even number, so each net has 45
+bumps. The analysis assumes a pad of 20 um square at every bump and feeds
+each net at the 9 crossings of its M9 and M8 straps inside each of its
+pads, 405 feed points a net, each a square of the strap width on M9. These
+are written by ``flow/cluster/bumps.tcl`` into
+``signoff/cluster_power.toml``. The pad size is an assumption for the
+package: a smaller pad holds fewer crossings and raises the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - ``VDD`` centres (um)
+     - ``VSS`` centres (um)
+     - reach
+   * - M9
+     - vertical
+     - 2.0 um
+     - x = 5.5 + 6.25 k, 116 straps
+     - x = 8.625 + 6.25 k, 115 straps
+     - from the lowest to the highest M8 strap of the net
+   * - M8
+     - horizontal
+     - 2.0 um
+     - y = 6.238 + 6.25 k, 44 straps
+     - y = 9.363 + 6.25 k, 43 straps
+     - the full width of the die, x 0 to 726.624
+   * - M7
+     - vertical
+     - 0.544 um
+     - every 10 um from x = 2.0
+     - 5 um east of each ``VDD`` strap
+     - the die, and 0.544 um every 2.0 um over the reorder SRAMs
+
+The strap centres are those of the DEF of rebuild 665411a, in the
+cluster's own frame. Every bump pad holds three straps of its own net on
+each of M8 and M9, and the chip's supply meets the cluster there. The
+cluster's M8 straps also end on the die's west and east edges at the y
+positions above, so a chip shape on M8 beside the cluster keeps the
+layer's spacing from those ends, unless it continues a strap of the same
+net at the same position and width.
+
+Virus power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The virus load is the ``+test=virus`` run of the cluster testbench (seed
+4), which keeps every tile streaming with every multiplier input toggling.
+Sign-off computes the power from its activity at the typical corner and
+charges each SRAM its Liberty power plus the specification's 6 mW for a
+256x128 SRAM and 3 mW for a smaller one, because the models carry no
+power. The power and the drop are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - release run
+   * - cluster power under the virus load
+     - 605.9 mW, 589.7 mW of it in the tiles and SRAMs (estimate)
+     - sign-off 1852956
+     - figure from the release run
+   * - tile power under its own virus load
+     - 65.2 mW (estimate)
+     - sign-off 7e55958
+     - figure from the release run
+   * - current a net at 0.70 V
+     - 0.866 A, 19.2 mA a bump
+     - from the cluster power and 45 bumps a net
+     - figure from the release run
+   * - at 1.25 times the virus power
+     - 0.757 W, 1.08 A a net, 24.0 mA a bump
+     - the same
+     - figure from the release run
+
+The specification limits the static drop to 3% of the supply per net at
+1.25 times the virus power, which is 2.4% at the virus power, since static
+drop is linear in the load. The drops of the two levels add, so the limit
+is shared out between them. The cluster's share runs from the bumps to the
+tiles' M6 supply pins and the spine's cells and SRAMs, and the tile's from
+its supply pins to its cells and SRAMs. The bumps are taken as ideal
+sources, so the whole 3% goes to the two levels and no share of it is left
+for the chip. The package, the bumps and any chip grid above the cluster
+need a budget of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at the virus power
+     - share at 1.25 times
+     - measured at the virus power
+     - at 1.25 times
+     - run
+   * - tile
+     - 0.4%
+     - 0.5%
+     - 0.236% on each net (estimate)
+     - 0.30%
+     - sign-off 7e55958
+   * - cluster
+     - 2.0%
+     - 2.5%
+     - 1.41% ``VDD``, 1.44% ``VSS`` (estimate)
+     - 1.76%, 1.80%
+     - sign-off 1852956
+   * - both
+     - 2.4%
+     - 3.0%
+     - 1.65%, 1.68%
+     - 2.06%, 2.10%
+     -
+   * - left unused
+     -
+     -
+     -
+     - 0.94% ``VDD``, 0.90% ``VSS``
+     -
+
+The figures at 1.25 times are the measured drops scaled by 1.25. The
+release run gives each level's drop again (*figure from the release
+run*). The cluster's worst drop lies at the reorder SRAMs
+(``g_port[1].u_reorder``), and the analysis treats each tile as one node
+fed through its abstract's supply pins, so the tile's internal drop is
+taken from the tile's own sign-off.
 
 Clocks
 ------
@@ -55,120 +322,477 @@ Clocks
      - source
      - functional period
      - shift period
+     - logic clocked
    * - ``clk``
      - the chip's clock generator
      - 1.0 ns
      - 10 ns
+     - the tiles and every unit of the spine but the control slave
    * - ``clk_ctl``
      - the chip's clock generator, ``clk`` divided by two
      - 2.0 ns
      - 10 ns
+     - the AXI4-Lite slave and its half of the bridge
 
-``clk_ctl`` must arrive with its rising edges aligned to rising edges of
-``clk``, because the cluster times the crossing between them as one
-domain and has no synchronizer on it. Both trees start in the middle of
-the south edge, and the cluster's port registers are balanced to the
-cluster's mean clock latency. In shift mode both clocks run at 10 ns.
+``clk_ctl`` must arrive at its pin with its rising edges on rising edges of
+``clk`` at the ``clk`` pin. The cluster times the crossing between them as
+one domain and has no synchronizer on it. Its constraints create both
+clocks at their pins with aligned waveforms and no latency, with 30 ps of
+setup and 8 ps of hold uncertainty on each, and sign-off treats the two as
+related clocks. The cluster was thus closed against no offset between the
+two pins beyond that uncertainty. In shift mode both clocks run at 10 ns
+with aligned edges.
+
+Inside the cluster, buffers at the root of ``clk_ctl`` delay its few
+registers towards the mean arrival of ``clk``. In rebuild 665411a the
+clock tree stage put 22 delay cells there, and on the extracted wires the
+mean arrival of ``clk`` was 9.5 ps earlier than that of ``clk_ctl`` at SS
+and 21.8 ps later at FF (section *Insertion delay and pin load*). Paths
+between the two clocks then have the slacks below, from OpenROAD's timing
+of the rebuild's final DEF and extracted parasitics in functional mode. An offset
+of ``clk_ctl``'s pin against ``clk``'s moves these slacks one for one, so
+the chip must hold ``clk_ctl`` within 29.0 ps ahead of ``clk`` and within
+55.4 ps behind it. These bounds are not sign-off figures (*release run*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup slack, SS
+     - hold slack, SS
+     - hold slack, FF
+     - limits an offset of ``clk_ctl``
+   * - ``clk`` to ``clk_ctl``
+     - +374.1 ps
+     - +72.5 ps
+     - +55.4 ps
+     - arriving later than ``clk``
+   * - ``clk_ctl`` to ``clk``
+     - +188.8 ps
+     - +139.0 ps
+     - +29.0 ps
+     - arriving earlier than ``clk``
+
+Insertion delay and pin load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both trees start at their pins in the middle of the south edge. The tree of
+``clk`` reaches the spine's registers and clock gates, the reorder SRAMs
+and the eight tile clock pins, and it balances each tile pin against the
+spine's registers by the tile's own insertion delay, which its timing view
+states. The insertion delay below is the mean arrival at the registers,
+from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sign-off 1852956
+     - rebuild 665411a
+     - release run
+   * - ``clk``
+     - SS
+     - 436.9 ps
+     - 426.8 ps
+     - figure from the release run
+   * - ``clk``
+     - TT
+     - 334.2 ps
+     - not reported
+     - figure from the release run
+   * - ``clk``
+     - FF
+     - 275.4 ps
+     - 266.8 ps
+     - figure from the release run
+   * - ``clk_ctl``
+     - SS
+     - 438.0 ps
+     - 436.3 ps
+     - figure from the release run
+   * - ``clk_ctl``
+     - TT
+     - 316.6 ps
+     - not reported
+     - figure from the release run
+   * - ``clk_ctl``
+     - FF
+     - 244.9 ps
+     - 245.0 ps
+     - figure from the release run
+
+The sign-off figures are those of its clocks check. The tiles' share of the
+tree comes from their timing views, and the reorder SRAMs' clock pins from
+their typical-only views, so the insertion delay is an estimate. The port
+budgets count from the mean arrival, so the chip must clock the source
+router and the output receiver at the time at which the cluster's
+registers see the clock, that is, with the cluster's clock pins driven
+early by the insertion delay above, as for any hard block with its own
+tree. The cluster's skew at the registers was 52.0 ps against the
+specification's 100 ps, and the clock slew at the registers 53.6 ps (TT)
+against sign-off's 60 ps (sign-off 1852956).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - first cell
+     - input capacitance of that pin, SS, TT, FF
+     - wire on the pin's net
+   * - ``clk``
+     - ``BUFx24_ASAP7_75t_L``, the root of the tree
+     - 2.27, 2.45, 2.72 fF
+     - 0.32 fF
+   * - ``clk_ctl``
+     - ``BUFx2_ASAP7_75t_L``, the first delay cell
+     - 0.52, 0.55, 0.60 fF
+     - 0.42 fF
+
+The cells are those of rebuild 665411a's netlist, the pin capacitances
+those of the kit's Liberty views, and the wire that of the rebuild's
+extracted parasitics (*release run*). Sign-off times every input with a
+``BUFx2_ASAP7_75t_R`` as its driver and every output with 10 fF of load.
 
 Resets
 ------
 
-``rst_n`` (core) and ``rst_ctl_n`` (control) are active low, may be
-asserted asynchronously and must last at least 4 cycles of their clock.
-Each is released synchronously inside the cluster, and each domain leaves
-reset 4 cycles of its clock after its reset is sampled high. Each may be
-asserted alone, with the outcome that *Trutnov-MMA interface* gives.
+``rst_n`` resets the core domain, which is the spine, the tiles and the
+bridge's core half. ``rst_ctl_n`` resets the control domain, which is the
+AXI4-Lite slave. Both are active low, may be asserted asynchronously and
+must last at least 4 cycles of their clock. Each passes its own reset
+synchronizer and then two further flip-flops on its clock, so every
+functional register sees a reset that is synchronous in assertion and
+release. The constraints bound each reset's wire to its synchronizer to
+500 ps from the pin, and the recovery check there had +345.2 ps at SS
+(sign-off 1852956). In shift mode ``test_mode`` bypasses both
+synchronizers, and the resets then reach the registers directly, timed
+with 2 ns outside the pin as every shift input.
 
-The source router of every source port and the output receiver of every
-output port must be reset with the cluster's own ``rst_n``, because both
-credit links restart with no credits at their sender and the cluster's
-reset alone would otherwise leave one end holding credits that the other
-end has dropped. The timing rules below keep every initial credit.
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edges after ``rst_n`` is first sampled high
+   * - the spine leaves reset
+     - 4
+   * - the tiles leave reset
+     - 5
+   * - ``outN_credit`` is first sampled
+     - 8
+   * - the 8 credits of each source port are returned, one an edge
+     - 16 to 23
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+     - run
+   * - ``rst_n`` alone
+     - Every register of the core domain returns to its reset value, and
+       every token in the tiles and the spine is lost. From the third rising
+       edge after assertion until the core domain leaves reset,
+       ``srcN_valid`` is ignored, no credit is returned and ``outN_valid``
+       is low. A control access outstanding in the core domain ends with
+       SLVERR and read data zero, and the control port's ready signals stay
+       low until the core domain leaves reset. The weights are kept, except
+       a line whose write was cut.
+     - ``+test=core_reset`` (twice in mid-traffic)
+   * - ``rst_ctl_n`` alone
+     - The AXI4-Lite slave and its ready and valid signals go low. An
+       access that had reached the core domain completes there and its
+       response is dropped. After the reset the ready signals stay low until
+       the core domain has no access outstanding. Tile and cluster registers
+       keep their values, and traffic on the data ports goes on.
+     - ``+test=control_reset`` (in mid-traffic)
+
+The router of every source port and the receiver of every output port must
+be reset together with the cluster's ``rst_n``, because both credit links
+restart with no credits at their sender. The bounds on the release of their
+resets against the cluster's are these.
 
 .. list-table::
    :header-rows: 1
 
    * - link
      - rule for the chip's side
-     - margin found by the models
+     - margin found by the protocol models
    * - source ports
-     - the router leaves reset no more than 8 cycles after the cluster, which
-       returns its 8 credits a port from 16 cycles after ``rst_n`` is sampled
-       high
+     - the router leaves reset no more than 8 cycles after the cluster,
+       which returns its 8 credits a port from the 16th edge after ``rst_n``
+       is sampled high
      - 5 cycles (the router may leave reset up to 13 cycles after the
        cluster)
    * - output ports
      - the receiver leaves reset within 8 cycles of the cluster and returns
-       its first credit no earlier than 16 cycles after its own reset ends,
-       and the cluster takes credits from 8 cycles after ``rst_n`` is
-       sampled high
+       its first credit no earlier than 16 cycles after its own reset ends.
+       The cluster takes credits from 8 cycles after ``rst_n`` is sampled
+       high.
      - 10 cycles (a receiver leaving reset at the edge that samples
        ``rst_n`` high may return its first credit 6 cycles later)
 
 The margins are those of the models in *Protocol models*, which start the
-receiver's reset no earlier than the edge that samples ``rst_n`` high.
+receiver's reset no earlier than the edge that samples ``rst_n`` high. The
+testbench runs the routers leaving reset 8 cycles after the cluster and the
+receivers 8 cycles before it, then the other way round.
 
-Port timing
------------
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - outside the cluster
-     - inside the cluster
-   * - source inputs
-     - driven 650 ps after ``clk`` by the router's allocator
-     - 320 ps for the wire and one flip-flop
-   * - source credit outputs
-     - 650 ps needed by the router after the pin
-     - 320 ps from ``clk`` to the pin, straight from a flip-flop
-   * - output ports
-     - 450 ps
-     - 520 ps, straight from flip-flops
+   * - port
+     - first access
+     - run
    * - control port
-     - 1.0 ns on ``clk_ctl``
-     - 970 ps
+     - an access presented in the first cycle in which the ready signals
+       rise after either reset is performed normally
+     - ``+test=core_reset``, ``+test=control_reset``
+   * - source port
+     - the router may send a beat on the first credit it receives
+     - ``+test=core_reset`` (port 1 sends on its first credit)
+   * - output port
+     - a credit returned 8 cycles after ``rst_n`` is sampled high is taken,
+       and the cluster sends on it
+     - ``+test=core_reset`` (output 0 holds one credit and sends one beat
+       on it)
 
-Every figure includes 30 ps of setup uncertainty. The cluster's constraints
-(``constraints/cluster_func.sdc``, ``constraints/cluster_shift.sdc``) set
-these delays and are handed over with the views.
+These runs pass on the RTL and, at sign-off 1852956, on the synthesized and
+the routed netlist of the cluster from four starting states (gate-level
+check).
 
-Bumps and IR drop
------------------
+Port budgets
+------------
 
-The cluster is powered from bumps on a 50 um pitch that cover it in a
-checkerboard of VDD and VSS and land on its M9 straps. The lattice is
-centred on the cluster, and *Cluster power grid* gives its exact sites and
-counts. The chip's bump map must keep this pitch and checkerboard over
-every cluster, because the cluster's grid is derived from the current of
-one bump.
-
-The drop analysis assumes a pad of 20 um square at every bump, the value
-in *Cluster power grid*, and feeds each rail at the crossings of that
-rail's M9 and M8 straps inside the pad. This is an assumption for the
-package. A smaller pad holds fewer crossings and raises the drop.
-
-The static drop is limited to 3% of the supply per rail at 1.25 times the
-power of the virus load, which is 2.4% at the virus power. The limit is
-shared between the levels, and the bumps are taken as ideal sources, so
-the drop in the package and the bumps is outside this budget.
+The budgets count from the mean arrival of the clock at the cluster's
+registers and include 30 ps of setup uncertainty. The cluster's
+constraints (``constraints/cluster_func.sdc``,
+``constraints/cluster_shift.sdc``) set these delays, and the port entries of
+the sign-off configuration (``signoff/cluster.toml``) give the same.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - from
-     - to
-     - share at the virus power
-   * - cluster
-     - the bumps
-     - the tile's M6 supply pins and the spine's cells
-     - 2.0%
-   * - tile
-     - its M6 supply pins
-     - its cells and SRAMs
-     - 0.4%
+   * - mode
+     - ports
+     - clock
+     - outside the cluster, max and min
+     - inside the cluster
+   * - function
+     - ``srcN_valid``, ``_data``, ``_expert``, ``_tag``, ``_last`` in
+     - ``clk``
+     - 650 ps, 0
+     - 320 ps for the wire and one flip-flop
+   * - function
+     - ``srcN_credit`` out
+     - ``clk``
+     - 650 ps, 0
+     - 320 ps, straight from a flip-flop
+   * - function
+     - ``outN_*`` out
+     - ``clk``
+     - 450 ps, 0
+     - 520 ps, straight from flip-flops
+   * - function
+     - ``outN_credit`` in
+     - ``clk``
+     - 450 ps, 0
+     - 520 ps
+   * - function
+     - ``ctl_*`` in and out
+     - ``clk_ctl``
+     - 1.0 ns, 0
+     - 970 ps
+   * - function
+     - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 20 ``clk_ctl``)
+     - 200 ps, 0, a token, since the tester drives them only in shift
+     -
+   * - function
+     - ``rst_n``, ``rst_ctl_n``
+     - ``clk``, ``clk_ctl``
+     - 0
+     - 500 ps to the synchronizer
+   * - function
+     - ``scan_en``, ``test_mode``
+     -
+     - held low
+     -
+   * - shift
+     - every port
+     - both at 10 ns
+     - 2.0 ns, 0
+     -
+
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` as its driver and every
+output with 10 fF of load. The tightest port is the source input. Its
+worst setup slack was +16.1 ps at SS (``src3_data[13]`` into its input
+register, sign-off 1852956) and +4.8 ps in rebuild 665411a
+(``src1`` into its input register, the flow's extracted timing), so the
+router's 650 ps is a hard bound. The worst output setup slack was +77.4 ps
+at ``src2_credit`` and the worst output hold slack +48.4 ps at FF
+(sign-off 1852956).
+
+What the cluster assumes of the router and the receiver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - assumption
+   * - router
+     - drives each beat from its allocator, settled no later than 650 ps
+       after the clock edge at the cluster's mean arrival and changed no
+       earlier than that edge
+   * - router
+     - takes ``srcN_credit``, which leaves the pin within 320 ps of the
+       edge, into its allocator with the remaining 650 ps of the cycle,
+       sends one beat for each credit and never holds more than 8
+   * - router
+     - sends the beats of a token back to back on one port, tokens in
+       sequence order, with ``srcN_last`` on the token's ``S``-th beat
+   * - router
+     - is reset with ``rst_n`` and leaves reset no more than 8 cycles after
+       the cluster
+   * - receiver
+     - captures ``outN_*`` with 450 ps of the cycle for its wire and setup,
+       and drives ``outN_credit`` within 450 ps of the edge
+   * - receiver
+     - never lets the cluster hold more than 31 credits, and returns its
+       first credit no earlier than 16 cycles after its own reset ends
+   * - receiver
+     - is reset with ``rst_n`` and leaves reset within 8 cycles of the
+       cluster
+   * - control master
+     - AXI4-Lite on ``clk_ctl``, 32-bit word accesses with ``ctl_wstrb``
+       all ones, 1.0 ns of the 2.0 ns period outside the pins
+
+Test
+----
+
+``scan_en`` high shifts the chains. ``test_mode`` high enables every clock
+gate and selects the reset pins over the reset synchronizers' outputs, and
+it is held high through shift. Both are low in function. Shift is the only
+test mode that the constraints time. Capture cycles with ``test_mode`` high
+are not timed, and the project makes no test patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - data at ``scan_out``
+   * - 0 to 15, two through each tile (tile ``t`` has ``2t`` and ``2t+1``)
+     - ``clk``
+     - 4,764
+     - as shifted in
+   * - 16, 17, 18, spine core domain
+     - ``clk``
+     - 4,193
+     - the complement
+   * - 19, spine core domain
+     - ``clk``
+     - 4,194
+     - as shifted in
+   * - 20, spine control domain
+     - ``clk_ctl``
+     - 102
+     - as shifted in
+
+The lengths are those that the stitching reported in rebuild 665411a, and
+the same as in the layout of sign-off 1852956, where ``make
+check-cluster-scan`` traced every chain and shifted a pattern through it
+in the simulator. The kit's scan flip-flops have an inverting output, so a
+chain's output is the complement of its input when it passes an odd number
+of inversions. The 16,875 scan flip-flops of the spine and the 76,224 of
+the tiles are all in the chains; the four flip-flops of the reset
+synchronizers have an asynchronous clear and are not.
+
+At 100 MHz the longest chain, 4,764 flip-flops, takes 47.64 us to load
+one pattern while the previous one is unloaded. All 21 chains shift
+together, so this is the shift time of one pattern for the whole cluster.
+
+March test
+~~~~~~~~~~
+
+Each tile runs march C- on its six SRAMs, and the spine on its eight
+reorder SRAMs, started from the control port. The tests leave every word
+zero, so the weights are loaded again afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - start
+     - status
+     - bound in the interface
+     - cycles
+   * - tile ``t``
+     - write 1 to ``BIST`` (``0x2014`` in the tile's window) while the tile
+       is quiet
+     - ``STATUS`` (``0x2004``): bit 1 ``BIST_RUNNING``, bit 2
+       ``BIST_DONE``, bit 3 ``BIST_FAILED``
+     - 4,096 cycles
+     - 2,561 (2.56 us)
+   * - reorder SRAMs
+     - write 1 to ``RBIST`` (``0x80004``) while every tile is quiet and
+       every reorder slot free
+     - ``RBIST``: bit 0 ``RUNNING``, bit 1 ``DONE``, bit 2 ``FAILED``
+     - 1,024 cycles
+     - 390 (0.39 us), ``DONE`` 392 edges after the start
+
+The sequence is:
+
+1. Write 0 to ``CTRL`` of every tile to be tested and wait until its
+   ``STATUS`` reads ``IDLE``.
+2. Write 1 to ``BIST`` of each such tile. The eight tiles can run at once.
+3. For the reorder SRAMs, wait until no token is in flight, so that every
+   slot is free, and write 1 to ``RBIST``. A start that finds a tile not
+   quiet, a slot held or the test running is refused with SLVERR.
+4. Read ``STATUS`` or ``RBIST`` until ``DONE`` is set. ``FAILED`` then
+   gives the result, and both are cleared by the next start.
+5. Load the weights again and set ``ENABLE``. ``ENABLE`` is refused with
+   SLVERR while a march test runs.
+
+The cycle counts are those of the specification (*Tile*, *Spine*).
+``make check-bist-netlist`` ran both tests through the control port on the
+routed netlists of rebuild 665411a, with each tile copy's own netlist, and
+found every one of the 56 memories passing, with accesses over 2,560
+cycles at the tiles' memories and 388 at the reorder SRAMs (commit
+``300eead``). A stuck bit planted behind each of the three compare paths
+failed exactly its memory. The memories are the behavioural models of
+``rtl/macros``.
+
+Estimates
+---------
+
+These figures rest on an abstract, a timing view or the SRAMs'
+typical-only models, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rests on
+   * - every timing path through an SRAM, at both levels
+     - the SRAMs' typical-only Liberty views, derated by 10%
+   * - the cluster's timing, insertion delay and skew
+     - the tile's timing views in place of its netlist (``make
+       check-flat-timing`` on the layout of ``1852956`` found +17.9 ps of
+       setup and +9.2 ps of hold with the tiles' netlists and parasitics)
+   * - power and drop at both levels
+     - the SRAMs' Liberty power plus the specification's figure for each
+   * - the cluster's drop
+     - each tile taken as one node through its abstract's supply pins
+   * - the march test on the netlist
+     - the SRAMs' behavioural models
 
 Hand-off views
 --------------
@@ -181,25 +805,22 @@ Hand-off views
      - cluster
    * - GDS
      - ``make tile-gds``
-     - planned
+     - ``make cluster-gds``
    * - LEF abstract
      - ``make tile-lef``
-     - planned
+     - with the release
    * - Liberty, slow, typical and fast corners
      - ``make tile-views``
-     - planned
+     - with the release
    * - Verilog netlist
      - ``make tile-final``
-     - planned
+     - ``make cluster-final`` (``build/cluster/final.v``)
    * - SPEF
      - ``make tile-final``
-     - planned
+     - ``make cluster-final`` (``build/cluster/mma_cluster.spef``)
    * - SDC, functional and shift modes
      - ``constraints/tile.sdc``
      - ``constraints/cluster_func.sdc``, ``constraints/cluster_shift.sdc``
    * - virus activity for power
      - the ``+test=virus`` run of the cluster testbench
      - the same run
-
-The SRAM models carry typical timing only and no power, so every timing
-and power figure that rests on them is an estimate.
