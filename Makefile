@@ -35,7 +35,7 @@ RTL := $(wildcard rtl/*.sv)
 # layout steps. Only the layout lane writes content stamps.
 CI_LANE_CLUSTER := function-cluster
 CI_LANE_TILE := function-tile check-latency check-latency-fault \
-  check-tile-regs-rewrite check-tile-regs-rewrite-fault \
+  check-tile-regs-rewrite check-tile-regs-rewrite-fault check-virus-rates check-virus-rates-fault \
   check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault
 CI_LANE_LAYOUT := tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
   check-tile-slvt check-slvt-fault
@@ -59,7 +59,7 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks; no failure stops the others.
-SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency check-tile-regs-rewrite \
+SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency check-tile-regs-rewrite check-virus-rates \
   check-tile-xprop check-cluster-xprop check-tile-slvt check-cluster-slvt check-cluster-channels \
   check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing \
   check-bist-netlist check-bist-netlist-fault
@@ -231,6 +231,20 @@ check-tile-regs-rewrite-fault:
 	! cmp -s rtl/tile_regs.sv build/checks/tile_regs_fault/tile_regs.sv
 	! tools/rewrite_equivalence.sh build/checks/tile_regs_rewrite_fault tile_regs rtl/mma_pkg.sv \
 	  tests/equivalence/tile_regs_frozen.sv build/checks/tile_regs_fault/tile_regs.sv $(TILE_LIBERTY)
+
+# The virus: every SRAM access rate and the share of multiplier input bits
+# that toggle, counted inside the cluster over the virus window. The fault
+# run counts the balanced test's random operands and must fail on the share.
+.PHONY: check-virus-rates check-virus-rates-fault
+check-virus-rates:
+	mkdir -p build/checks
+	$(call simulate,tests/virus_rates.f,virus_rates_tb,build/checks/virus_rates.log,+test=virus +seed=4)
+	grep -h "multiplier inputs:" build/checks/virus_rates.log
+
+check-virus-rates-fault:
+	mkdir -p build/checks
+	! $(call simulate,tests/virus_rates.f,virus_rates_tb,build/checks/virus_rates_fault.log,+test=balanced +seed=3)
+	grep -h "multiplier inputs:" build/checks/virus_rates_fault.log
 
 # Source pin to queue write within six edges, grant and credit on one edge.
 # The fault run asks for five edges and must fail.

@@ -85,6 +85,9 @@ reason = "scan chains are stitched by location after global placement"
 
 [power]
 workload = "test=virus,seed=4"
+# the steady stream only, not the weight loading before it
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [[macro]]
 name = "mma_tile"

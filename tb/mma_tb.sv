@@ -89,6 +89,9 @@ module mma_tb;
   logic traffic_judge;
   logic control_judge;
 
+  // set over the edges that the stream figures count
+  bit window_open = 1'b0;
+
   assign traffic_judge = core_acted && core_low_edges == 0 && rst_n;
   assign control_judge = ctl_acted && ctl_low_edges == 0 && rst_ctl_n;
 
@@ -741,6 +744,7 @@ module mma_tb;
     localparam int WINDOW = 800;
     logic [63:0]  activation [PORTS];
     logic [255:0] pattern;
+    logic [255:0] block [TILES][4];
     source_beat_t beats[$];
     int unsigned  sent_start [PORTS];
     int unsigned  received_start [PORTS];
@@ -750,6 +754,12 @@ module mma_tb;
     real          result_beats;
     real          tile_beats;
     real          tokens;
+    real          toggled;
+    real          operand_bits;
+    logic [63:0]  beat_now;
+    logic [63:0]  beat_before;
+    logic [255:0] block_now;
+    logic [255:0] block_before;
     max_cycles = 30000;
 
     for (int t = 0; t < TILES; t++) begin
@@ -758,8 +768,9 @@ module mma_tb;
         // blocks 0 to 3 alternate with their complement
         pattern = {random64(), random64(), random64(), random64()};
         for (int b = 0; b < 4; b++) begin
-          write_line(t, 2 * b, b % 2 == 1 ? ~pattern[127:0] : pattern[127:0]);
-          write_line(t, 2 * b + 1, b % 2 == 1 ? ~pattern[255:128] : pattern[255:128]);
+          block[t][b] = b % 2 == 1 ? ~pattern : pattern;
+          write_line(t, 2 * b, block[t][b][127:0]);
+          write_line(t, 2 * b + 1, block[t][b][255:128]);
         end
       end
       else begin
@@ -791,7 +802,9 @@ module mma_tb;
       sent_start[p] = router_sent[p];
       received_start[p] = receiver_count[p];
     end
+    window_open <= 1'b1;
     cycles(WINDOW);
+    window_open <= 1'b0;
     end_ns = $realtime;
     source_beats = 0;
     result_beats = 0;
@@ -817,6 +830,26 @@ module mma_tb;
       $display("FIGURE accumulator_reads_per_tile_cycle %0.3f", 0.0);
       $display("FIGURE reorder_writes_per_port_cycle %0.3f", result_beats / (PORTS * WINDOW));
       $display("FIGURE reorder_reads_per_port_cycle %0.3f", result_beats / (PORTS * WINDOW));
+
+      // Multiplier inputs, 16 bits in each of the 32 PEs, follow the beats in
+      // the sequencer's order. Two tokens of tile t are read group by group and
+      // slice by slice, so beat k is slice k % 2 and loads block k % 4. A cycle
+      // without a beat holds both inputs, so the share scales with the queue reads.
+      toggled = 0;
+      operand_bits = 0;
+      for (int t = 0; t < TILES; t++) begin
+        for (int k = 0; k < 8; k++) begin
+          beat_now = k % 2 == 1 ? ~activation[t / 2] : activation[t / 2];
+          block_now = block[t][k % 4];
+          if (k > 0) begin
+            toggled += real'(COLUMNS * $countones(beat_now ^ beat_before) + $countones(block_now ^ block_before));
+            operand_bits += real'(ROWS * COLUMNS * 16);
+          end
+          beat_before = beat_now;
+          block_before = block_now;
+        end
+      end
+      $display("FIGURE multiplier_toggle_share %0.3f", toggled / operand_bits * tile_beats * 2);
     end
   endtask
 

@@ -89,6 +89,90 @@ row. The end caps are left out, because they crowd wherever rows end, as
 around the SRAMs. The analysis treats all pins of one instance
 as one node, so a tile's drop is one figure for the whole tile.
 
+Virus activity
+--------------
+
+The specification's virus accesses every SRAM every cycle. The testbench's
+virus (``+test=virus``) streams tokens of ``S = 2``, ``G = 2`` and
+``B = 1`` to every tile at a block period of one cycle, source port ``N``
+sending to tiles ``2N`` and ``2N+1`` in turn. The second beat of each token
+is the complement of the first and each weight block the complement of the
+one before, so every multiplier input bit toggles with every beat.
+
+A tile's sequencer reads at most one queue beat a cycle. With batches of
+``n`` tokens, one read in ``n`` also reads a weight block, every read but
+the last slice's writes the accumulator, and every read but the first
+slice's reads it. When ``n = 1`` beats that follow each other without a
+bubble use the same entry, so the accumulator takes the newest sum from its
+own register and the read port stays idle. Every last-slice read makes a result. Each beat is read
+``G`` times, and four source ports of one beat a cycle feed eight tiles, so
+a tile's queue is written at most 0.5 times a cycle while all tiles stream
+and one read a cycle needs ``G >= 2``. Eight tiles give ``8 / S`` results a
+cycle to four output ports of one beat a cycle each, so ``S = 2`` is the
+longest token that keeps the reorder buffers busy every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - instances
+     - virus, reads and writes a cycle
+     - highest while every tile streams
+     - specification
+     - limit
+   * - weight, 256x128
+     - 2 a tile, 16
+     - 1.000, 0
+     - 1 read
+     - every cycle
+     - single port, one block read with the first token of a batch, written
+       only while the tile is quiet
+   * - queue, 128x64
+     - 2 a tile, 16
+     - 1.000, 0.500
+     - 1 read, 0.5 write
+     - every cycle
+     - one beat read a cycle, four source ports for eight tiles
+   * - accumulator, 128x64
+     - 2 a tile, 16
+     - 0, 0.500
+     - ``(S-1)/S`` writes, and as many reads when ``n >= 2``
+     - every cycle
+     - ``S = 2`` for the output ports gives 0.5, and reads need ``n >= 2``,
+       which lowers the weight reads to ``1/n``
+   * - reorder, 64x64
+     - 2 a port, 8
+     - 1.000, 1.000
+     - 1 read, 1 write
+     - every cycle
+     - one result beat a port a cycle
+
+The virus rates are counted per SRAM over the 800 cycles of the bench's
+window in ``+test=virus +seed=4`` by ``tests/virus_rates_tb.sv``, which runs
+the bench and counts the enables of every SRAM and the inputs of every PE
+inside the cluster. They equal the figures that the bench derives from its
+port traffic. The harness fails a run in which any rate or the toggle share
+falls below 97% of the stream's bound, or which has no window. No other
+shape raises one rate without lowering another. Longer tokens write the
+accumulators more often but make fewer results (at ``S = 4``, 0.75 writes
+against 0.5 reorder accesses), more groups lower the queue writes (0.333 at
+``G = 3``), and a batch of two tokens halves the weight reads. In the
+virus window every multiplier input bit of the 256 PEs toggles every cycle
+(3,276,800 toggles in 800 cycles, and the bench figure
+``multiplier_toggle_share`` reads 1.000). The balanced run
+(``+test=balanced +seed=3``), the same stream with random operands, toggles
+49.8% of them and fails the harness.
+
+The IR analysis does not depend on these rates for the SRAMs. Sign-off's
+power check adds the specification's figure (``[power] macro_mw`` in the
+limits, 6 mW for each 256x128 SRAM and 3 mW for each smaller one) to every
+SRAM instance whatever its activity, on top of the internal power of its
+Liberty view. In the tile's whole sign-off of commit ``7e55958`` that view
+gave 5.51 mW for every 128x64 register file, the same to within 0.1% for
+the queue and the accumulator files, and 2.9 mW for each weight SRAM. The
+idle read ports of the accumulators therefore leave the charged power
+unchanged, and every SRAM counts as if accessed every cycle.
+
 Bumps and feed points
 ---------------------
 

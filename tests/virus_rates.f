@@ -1,0 +1,2 @@
+-f tb/bench.f
+tests/virus_rates_tb.sv
