@@ -29,12 +29,25 @@ extract $results/9_eco.routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
+
+# Margins of this stage alone: sign-off extracts the wires itself and read
+# slews up to 21 ps over the flow's on the same layout, so pins within 30 ps
+# of the kit's 320 ps limit count as over it here, and setup or hold within
+# 5 ps of zero is repaired. Sign-off reads the constraints without these.
+set_max_transition 290 [current_design]
+set timing_margin 5
 set found [violations]
 puts "eco: before $found"
 
 # pins over a slew or load limit, from the timer's report
+# The test inputs are let free for it: the timer skips the limits on nets
+# that case analysis holds constant, and sign-off does not (the enables of
+# the spine's clock gates, fed from test_mode, were over the slew limit).
 proc limit_pins {} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
   set text [with_output_to_variable report_text {report_check_types -violators -max_slew -max_capacitance}]
+  set_case_analysis 0 $test_ports
   set pins {}
   foreach line [split $report_text "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin]} {
@@ -145,7 +158,7 @@ set found [dict merge $found [list control $change]]
 # repair stays out for the reason given at global routing: a net over a
 # limit gets a larger driver instead, and a buffer where that is not enough.
 set limit_pins [limit_pins]
-if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < 0 || [dict get $found hold] < 0} {
+if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < $timing_margin || [dict get $found hold] < $timing_margin} {
   remove_fillers
   global_route -start_incremental
 
@@ -169,9 +182,15 @@ if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < 0 || [dic
   if {$change != 0 && [$port_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$port_net getWire]
   }
+  # each driver once, however many of its loads are over
+  set resized {}
   foreach pin $limit_pins {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
     set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[$inst getName] in $resized} {
+      continue
+    }
+    lappend resized [$inst getName]
     set larger [larger_master [$inst getMaster]]
     if {$larger ne ""} {
       puts "eco: [$inst getName] from [[$inst getMaster] getName] to $larger for $pin"
@@ -179,24 +198,40 @@ if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < 0 || [dic
     }
   }
 
-  # a buffer halfway where the wire itself is too slow
+  # A buffer where the wire itself is too slow: one for each net, for the
+  # loads still over, halfway between the driver and their centre.
   set buffers 0
+  set over {}
+  set drivers {}
   foreach pin [limit_pins] {
-    set load [sta::sta_to_db_pin [get_pins $pin]]
-    set driver [sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]]
-    lassign [$load getAvgXY] - load_x load_y
+    set net [get_nets -of_objects [get_pins $pin]]
+    set name [get_full_name $net]
+    dict lappend over $name $pin
+    dict set drivers $name [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  }
+  dict for {net pins} $over {
+    set driver [sta::sta_to_db_pin [dict get $drivers $net]]
     lassign [$driver getAvgXY] - driver_x driver_y
-    set middle [list [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] - load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set count [llength $pins]
+    set middle [list [ord::dbu_to_microns [expr {($sum_x / $count + $driver_x) / 2}]] \
+      [ord::dbu_to_microns [expr {($sum_y / $count + $driver_y) / 2}]]]
     set label "eco_slew_[incr buffers]"
-    insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4f_ASAP7_75t_R -location $middle \
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4f_ASAP7_75t_R -location $middle \
       -buffer_name $label -net_name ${label}_out
-    puts "eco: buffer at $middle for $pin"
+    puts "eco: buffer at $middle for $count loads of $net"
   }
-  if {[dict get $found setup] < 0} {
-    repair_timing -setup -setup_margin 5
+  if {[dict get $found setup] < $timing_margin} {
+    repair_timing -setup -setup_margin $timing_margin
   }
-  if {[dict get $found hold] < 0} {
-    repair_timing -hold -hold_margin 5
+  if {[dict get $found hold] < $timing_margin} {
+    repair_timing -hold -hold_margin $timing_margin
   }
   detailed_placement
   global_route -end_incremental
