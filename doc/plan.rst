@@ -170,7 +170,8 @@ Units
    * - ``accumulate``
      - tile
      - INT32 read-modify-write in two 128x64 register files, with
-       forwarding for batches below three tokens
+       forwarding at a batch of one token (the read one cycle ahead of the
+       adder sees every earlier write but the one on its own edge)
    * - ``result_out``
      - tile
      - result buffer, result credits

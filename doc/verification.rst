@@ -258,8 +258,9 @@ send. The figures are counted at the ports.
      - tokens per tile per cycle times ``G * (S - 1)``, since every slice but
        the last is written
    * - ``accumulator_reads_per_tile_cycle``
-     - zero at ``B = 1``, since a batch below three tokens forwards the newest
-       sum instead of reading the SRAM
+     - zero at ``B = 1``, since at a batch of one token the newest sum is
+       forwarded from the adder instead of read from the SRAM; from
+       ``B = 2`` on, the SRAM is read
    * - ``reorder_writes_per_port_cycle``, ``reorder_reads_per_port_cycle``
      - result beats per port per cycle, each written once and read once
    * - ``virus_start_ns``, ``virus_end_ns``
