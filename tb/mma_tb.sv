@@ -1,3 +1,5 @@
+`include "tb/mma_sram_watch.svh"
+
 module mma_tb;
 
   timeunit 1ns;
@@ -1732,6 +1734,8 @@ module mma_tb;
     wait_drained(5000);
   endtask
 
+  `include "tb/mma_tb_checks.svh"
+
   initial begin : run
     start();
     case (test_name)
@@ -1745,6 +1749,8 @@ module mma_tb;
       "errors": test_errors();
       "blocks": test_blocks();
       "bist": test_bist();
+      "march": test_march();
+      "reset_values": test_reset_values();
       default: begin
         fail($sformatf("no test named %s", test_name));
         $finish;
