@@ -224,6 +224,20 @@ random choices of a run, and every run passes with any seed.
        zeros. The weights are loaded again and traffic is checked, and
        ``BIST_DONE`` is cleared by the next start.
      - R4
+   * - ``+test=march``
+     - The march tests of every tile and of the reorder buffers, checked at
+       the memories' pins operation by operation against march C- (the
+       element order, the data and each march's length: 2,560 cycles a tile,
+       390 for the reorder buffers, timed from the first operation), with all
+       memories of a tile starting on one cycle. Then each busy tile must read
+       ``IDLE`` clear and refuse a new ``SLICES``, and tile 0 must not read
+       ``IDLE`` while its results still wait in the spine.
+     - mutation check
+   * - ``+test=reset_values``
+     - The core reset released at both phases of ``clk_ctl``, then every
+       tile's reset values; the ``S x G`` limit at 256 and just above (258 to
+       288), written in both orders.
+     - mutation check
 
 Figures
 -------
@@ -472,6 +486,36 @@ mismatch paths of the two march tests, which need a faulty memory, and the
 bypass of the reset synchronizer in test mode.
 
 No run is known to fail on the RTL, so ``signoff/pending`` lists no bench run. A run that fails is listed there with its reason, one row per run.
+
+Memory monitors
+---------------
+
+``tb/mma_sram_watch.svh`` binds a monitor to each of the three memory
+models, so it watches all 56 memories in every run, on the RTL and on the
+netlists alike (the mutation check simulates a flat netlist, where the
+RTL's hierarchical names do not exist). Each memory's write clock must rise
+with its read clock; an accumulator word is never read twice without a
+write between (a read skipped by forwarding is allowed, a read on a block's
+first pass is not); a reorder slot is written and read in turn; and while the
+bench holds a march window open, every operation must match march C- cycle
+by cycle.
+
+Mutation check
+--------------
+
+The sign-off mutation check draws 30 mutants over the design and 20 in
+control logic at each level. On the RTL of ``665411a`` with the bench before
+the monitors, the tile caught 27 of 30 and 17 of 20, the cluster 28 of 30
+and 19 of 20. Every survivor got a test (the memory monitors and the runs
+``march`` and ``reset_values``), and with the same draw the tile then
+caught 30 of 30 and 18 of 20, the cluster 30 of 30 and 20 of 20
+(``signoff run ... --only mutants``, bench of ``9bf248a``). The two left in
+the tile change output fields while their valid is low: the result
+registers' hold (``result_out.sv`` line 163) and the configuration
+response's read data (``tile_regs.sv`` line 244). The interface defines
+those fields only with their valid, and the spine takes them only with it,
+so no output that the specification defines can show them. They stay as
+listed weaknesses of the bench.
 
 Netlist checks
 --------------

@@ -95,11 +95,11 @@ takes the old value in Verilator with the same cell model. The gate-level
 check on netlists is not affected by the part-select, since a netlist has
 none.
 
-Outcome
--------
+Outcome before the rewrite
+--------------------------
 
-The design is not changed. The check stays open under a row whose reason
-starts with ``tool:``.
+The design was not changed. The check stayed open under a row whose reason
+started with ``tool:``.
 
 A scratch configuration that kept ``tile_regs`` as written caught 29 of 30
 mutants and 19 of 20 in control logic. That is no sign-off figure, because
@@ -108,3 +108,80 @@ as weaknesses of the bench: ``accumulate.sv`` line 72 (``!first[LAST-1]``
 stuck at 1, accumulator reads that no output uses) and ``mbist.sv`` line 51
 (``element != READ_ZERO`` stuck at 1, because the bench does not check the
 march test's length).
+
+The rewrite
+-----------
+
+A select with an equivalent, plainer form should not leave a sign-off check
+blocked, so the staging write was rewritten after RTL freeze (commit
+``665411a``) as a ``case`` on the word address, one fixed 32-bit field per
+arm. ``make check-tile-regs-rewrite`` proves each form, synthesized, equal to
+the other's RTL with the equivalence tool; its fault run, with two words
+swapped, fails.
+
+The other variable select of ``tile_regs``, the read of a weight word
+(``weight_rdata[128*checked_address[4] + 32*checked_address[3:2] +: 32]``),
+is rendered by Yosys as a 32-bit select of the 256-bit word at a base with a
+leading zero bit (``_3691_[$signed({1'h0, ...}) +: 32]`` in the check's
+``mutated.v``): the width does not exceed the source and the base is never
+negative. The simulator's build of the check's no-mutant run gave no
+warning, and every run passed, so the read was left as written.
+
+Outcome after the rewrite
+-------------------------
+
+``signoff run signoff/tile.toml --only mutants`` and the same for the
+cluster, signoff 1.6d, on the RTL of ``665411a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs passing with no mutant, before / after
+     - mutants caught (all), before / after
+     - control mutants caught, before / after
+   * - tile
+     - 0 of 11 / 11 of 11
+     - none judged / 27 of 30 (90%, at least 85)
+     - none judged / 17 of 20 (85%, at least 70; 2 more proved equivalent)
+   * - cluster
+     - 0 of 11 / 11 of 11
+     - none judged / 28 of 30 (93.3%)
+     - none judged / 19 of 20 (95%; 2 more proved equivalent)
+
+Both checks pass, and both ``tool:`` rows are removed from
+``signoff/pending``. Survivors:
+
+- tile: the queue SRAM's write clock inverted
+  (``sram_1r1w_128x64.sv`` line 12); ``ENABLE``'s reset value inverted
+  (``tile_regs.sv`` line 162); the shape limit's constant 256 changed in
+  bit 2 (line 114); ``credits_full`` stuck at 1 (``result_out.sv`` line
+  132); ``send`` stuck at 1 as the hold of the result registers (line 163);
+  ``checked`` stuck at 1 as the hold of the read data (``tile_regs.sv`` line
+  244).
+- cluster: the accumulator read on a block's first pass
+  (``accumulate.sv`` line 72, the known weak spot; the check did not set it
+  aside as equivalent); the tile's idle condition stuck at 1
+  (``mma_tile.sv`` line 257); the march test's read-only element taken as a
+  pair (``mbist.sv`` line 51, the known weak spot of the march length).
+
+Every survivor got a test: the memory monitors of the bench and the runs
+``march`` and ``reset_values`` (commit ``9bf248a``, the test plan,
+Memory monitors and Runs). With the same draw, ``--only mutants`` then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - left
+   * - tile
+     - 30 of 30
+     - 18 of 20
+     - ``result_out.sv`` line 163 and ``tile_regs.sv`` line 244: fields that
+       change while their valid is low, which the interface does not define
+   * - cluster
+     - 30 of 30
+     - 20 of 20
+     - none
