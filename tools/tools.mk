@@ -31,3 +31,10 @@ simulate = poppy sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 || { tail -n 2
 # $(call simulate_gates,FILELIST,TOP,LOG,PLUSARGS): as simulate, within
 # THREADS threads, since without a cap the simulator takes every core
 simulate_gates = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1 || { tail -n 20 $(3); false; }
+
+# ---- hand-off views ----
+
+# $(call activity_build,FILELIST,TOP,FOLDER,LOG): a two-state simulation
+# that writes the activity as SAIF, names with a leading underscore included
+activity_build = poppy verilate --binary --timing --trace-saif --trace-underscore --top $(2) -f $(1) --Mdir $(3) -j $(THREADS) \
+  > $(4) 2>&1 || { tail -n 20 $(4); false; }
