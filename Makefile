@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/flat_timing.mk
 -include flow/bist_netlist.mk
 -include flow/pictures.mk
+-include flow/handoff.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
