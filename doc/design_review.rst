@@ -193,12 +193,16 @@ the cluster testbench (*Verification*), and the other names are runs of
        read on a block's first pass whose data no output uses
        (``accumulate.sv`` line 72).
      - medium
-     - Both are taken up in the verification plan (*Mutation check*).
-       ``make check-bist-netlist`` runs both march tests on the routed
-       netlists through the control port and counts each memory's reads
-       and writes word by word, and a stuck bit planted behind each compare
-       path must fail exactly its memory (``300eead``).
-     - pending: release run
+     - The bench's memory monitors check every march operation against
+       march C- and each march's length at the memories' pins, and an
+       accumulator word may not be read twice without a write between; the
+       runs ``march`` and ``reset_values`` were added (``9bf248a``). Both
+       mutants are caught, as are the other survivors but two that change
+       fields only while their valid is low (test plan, *Mutation check*).
+       ``make check-bist-netlist`` also runs every march test on the routed
+       netlists through the control port (``300eead``).
+     - ``--only mutants`` on the bench of ``9bf248a``: tile 30 of 30 and
+       18 of 20, cluster 30 of 30 and 20 of 20
    * - I3
      - The outline was computed from the netlist on every run, so a
        changed netlist changed the outline after RTL freeze, and the locked
@@ -215,12 +219,18 @@ the cluster testbench (*Verification*), and the other names are runs of
        reads the accumulator SRAMs 0 times a cycle and writes the queue and
        accumulator SRAMs 0.5 times a cycle (``runs/signoff.csv``).
      - high
-     - The rates follow from the virus stream (``S = 2``, ``G = 2``, one
-       beat every other cycle for each tile, forwarding in the
-       accumulator), and the plan states the idle read ports (R8). The drop
-       analysis charges every SRAM the specification's full figure
-       whatever its rate.
-     - pending: release run
+     - The plan (*Power*, *Virus activity*) gives each SRAM kind's highest
+       rate under sustained traffic with its limit: queue writes at 0.5
+       because four source ports feed eight tiles, accumulator writes at
+       ``(S - 1) / S`` and reads only from a batch of two tokens, which
+       lowers the weight reads. No workload raises a rate without lowering
+       another, so the virus stands. The bench reports the multiplier
+       input toggle share (1.000), ``make check-virus-rates`` counts every
+       rate inside the cluster, and the power analysis now takes the virus
+       window alone (``3ff27a9``). The drop analysis charges every SRAM its
+       full figure whatever its rate.
+     - ``make check-virus-rates`` (``3ff27a9``); power and drop: pending:
+       release run
    * - I5
      - The synthesized tile has 34,862 logic cells against the estimate of
        26,000 and the spine 40,616 against 16,000, with the column count
