@@ -51,7 +51,7 @@ ci:
 	passed=0; failed=0; \
 	for lane in cluster tile layout; do \
 	  echo "ci: lane $$lane"; cat $(CI_LOGS)/$$lane.log; \
-	  counts=$$(tail -n 1 $(CI_LOGS)/$$lane.log); \
+	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CI_LOGS)/$$lane.log | tail -n 1); \
 	  [[ "$$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]] || { echo "ci: lane $$lane ended without its counts"; failed=$$((failed + 1)); continue; }; \
 	  passed=$$((passed + $${BASH_REMATCH[1]})); failed=$$((failed + $${BASH_REMATCH[2]})); \
 	done; \
