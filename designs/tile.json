@@ -71,8 +71,7 @@
       "+test=errors +seed=9",
       "+test=blocks +seed=10",
       "+test=bist +seed=11",
-      "+test=march +seed=12",
-      "+test=reset_values +seed=13"
+      "+test=march +seed=12"
     ],
     "instance": "dut.u_tile_0"
   },

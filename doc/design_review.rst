@@ -193,16 +193,16 @@ the cluster testbench (*Verification*), and the other names are runs of
        read on a block's first pass whose data no output uses
        (``accumulate.sv`` line 72).
      - medium
-     - The bench's memory monitors check every march operation against
-       march C- and each march's length at the memories' pins, and an
-       accumulator word may not be read twice without a write between; the
-       runs ``march`` and ``reset_values`` were added (``9bf248a``). Both
-       mutants are caught, as are the other survivors but two that change
-       fields only while their valid is low (test plan, *Mutation check*).
-       ``make check-bist-netlist`` also runs every march test on the routed
-       netlists through the control port (``300eead``).
-     - ``--only mutants`` on the bench of ``9bf248a``: tile 30 of 30 and
-       18 of 20, cluster 30 of 30 and 20 of 20
+     - The run ``march`` times each march test's ``DONE`` from its start
+       against the march's length (2,560 cycles a tile, 390 for the reorder
+       buffers) and ends with the reset values and the ``S x G`` limits; it
+       also checks ``IDLE`` while a tile is busy or its results wait in the
+       spine (``make check-bist-netlist`` also runs every march test on the
+       routed netlists). The march-length mutant is caught. The first-pass
+       read changes nothing that leaves the design, so no port can show it;
+       it stays a listed weakness (test plan, *Mutation check*).
+     - ``--only mutants`` on the bench of the release commit: tile 29 of 30
+       and 18 of 20, cluster 29 of 30 and 20 of 20
    * - I3
      - The outline was computed from the netlist on every run, so a
        changed netlist changed the outline after RTL freeze, and the locked

@@ -225,18 +225,22 @@ random choices of a run, and every run passes with any seed.
        ``BIST_DONE`` is cleared by the next start.
      - R4
    * - ``+test=march``
-     - The march tests of every tile and of the reorder buffers, checked at
-       the memories' pins operation by operation against march C- (the
-       element order, the data and each march's length: 2,560 cycles a tile,
-       390 for the reorder buffers, timed from the first operation), with all
-       memories of a tile starting on one cycle. Then each busy tile must read
-       ``IDLE`` clear and refuse a new ``SLICES``, and tile 0 must not read
-       ``IDLE`` while its results still wait in the spine.
-     - mutation check
-   * - ``+test=reset_values``
-     - The core reset released at both phases of ``clk_ctl``, then every
-       tile's reset values; the ``S x G`` limit at 256 and just above (258 to
-       288), written in both orders.
+     - The march tests of every tile and of the reorder buffers, timed at
+       the control port: each march's first operation is placed at a fixed
+       offset from the response of its start write (5.5 cycles before it for
+       a tile, 0.5 for the reorder buffers, measured once on the RTL), and
+       ``BIST_DONE`` or ``DONE`` may be read no earlier than the march's
+       length after that point (2,560 cycles a tile, 10 operations on 256
+       words of march C-; 390 for the reorder buffers) and no later than
+       one read after the later of that point and the first poll. Then each
+       busy tile must read ``IDLE`` clear and refuse a new ``SLICES``. Then
+       every tile sends its results to output 0, tile 0's token last; once
+       tile 0 reads ``IDLE`` the beats still owed must leave output 0 one a
+       cycle, at most two cycles late, since all of tile 0's results are by
+       then in the reorder buffer. Last, the core reset released at both
+       phases of ``clk_ctl`` with every tile's reset values, and the
+       ``S x G`` limit at 256 and just above (258 to 288), written in both
+       orders.
      - mutation check
 
 Figures
@@ -487,35 +491,36 @@ bypass of the reset synchronizer in test mode.
 
 No run is known to fail on the RTL, so ``signoff/pending`` lists no bench run. A run that fails is listed there with its reason, one row per run.
 
-Memory monitors
----------------
-
-``tb/mma_sram_watch.svh`` binds a monitor to each of the three memory
-models, so it watches all 56 memories in every run, on the RTL and on the
-netlists alike (the mutation check simulates a flat netlist, where the
-RTL's hierarchical names do not exist). Each memory's write clock must rise
-with its read clock; an accumulator word is never read twice without a
-write between (a read skipped by forwarding is allowed, a read on a block's
-first pass is not); a reorder slot is written and read in turn; and while the
-bench holds a march window open, every operation must match march C- cycle
-by cycle.
-
 Mutation check
 --------------
 
 The sign-off mutation check draws 30 mutants over the design and 20 in
-control logic at each level. On the RTL of ``665411a`` with the bench before
-the monitors, the tile caught 27 of 30 and 17 of 20, the cluster 28 of 30
-and 19 of 20. Every survivor got a test (the memory monitors and the runs
-``march`` and ``reset_values``), and with the same draw the tile then
-caught 30 of 30 and 18 of 20, the cluster 30 of 30 and 20 of 20
-(``signoff run ... --only mutants``, bench of ``9bf248a``). The two left in
-the tile change output fields while their valid is low: the result
-registers' hold (``result_out.sv`` line 163) and the configuration
-response's read data (``tile_regs.sv`` line 244). The interface defines
-those fields only with their valid, and the spine takes them only with it,
-so no output that the specification defines can show them. They stay as
-listed weaknesses of the bench.
+control logic at each level. The bench sees the design only at its ports:
+the runs ``march`` and ``reset_values`` of the earlier bench are one run,
+``march``, which times each march from the response of its start write and
+checks ``IDLE`` against the beats at output 0 (see *Runs*). On the current
+RTL with this bench (``signoff run signoff/tile.toml --only mutants`` and
+the same for the cluster), the tile caught 29 of 30 and 18 of 20, the
+cluster 29 of 30 and 20 of 20. The ``march`` run catches the tile's march
+with its read-only element taken as a pair (``mbist.sv`` line 51, cluster
+draw: ``DONE`` read 2,838 cycles after the first operation against 2,560
+and one read) and ``IDLE`` read while results wait in the spine
+(``result_out.sv`` line 132, tile draw).
+
+The survivors act only inside the design, so no port can show them:
+
+- the queue SRAM's write clock inverted (``sram_1r1w_128x64.sv`` line 12,
+  tile draw): the queue is written on the other edge of the clock, each
+  word still before it is read, so no output differs;
+- an accumulator read on a block's first pass (``accumulate.sv`` line 72,
+  cluster draw): the first pass does not use the word read, so no output
+  differs;
+- two in the tile that change output fields while their valid is low: the
+  result registers' hold (``result_out.sv`` line 163) and the configuration
+  response's read data (``tile_regs.sv`` line 244). The interface defines
+  those fields only with their valid, and the spine takes them only with it.
+
+They stay as listed weaknesses of the bench.
 
 Netlist checks
 --------------

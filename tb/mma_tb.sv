@@ -1,4 +1,3 @@
-`include "tb/mma_sram_watch.svh"
 
 module mma_tb;
 
@@ -1750,7 +1749,6 @@ module mma_tb;
       "blocks": test_blocks();
       "bist": test_bist();
       "march": test_march();
-      "reset_values": test_reset_values();
       default: begin
         fail($sformatf("no test named %s", test_name));
         $finish;

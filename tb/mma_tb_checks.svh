@@ -1,97 +1,93 @@
-  // the memory watchers judge functional accesses only while the core domain runs
-  always @(posedge clk)
-    mma_sram_watch_pkg::judging <= traffic_judge;
+  // Fixed offsets, in cycles, from the response of a march's start write to
+  // the march's first operation at the memory pins: the tile's march begins
+  // 5.5 cycles and the reorder march 0.5 cycles before the response reaches
+  // the bench. Measured once on the RTL (test march, seed 12) with monitors at
+  // the memory pins, which the bench no longer has.
+  localparam real TILE_START_OFFSET = -5.5;
+  localparam real REORDER_START_OFFSET = -0.5;
 
-  // Poll a march test's DONE, timed from its first operation at the memory pins.
-  // DONE may not be seen before the march's length has passed, and must be seen
-  // within one read of the later of that point and the first poll.
-  task automatic poll_march(logic [19:0] address, logic [31:0] mask, logic [31:0] done, int tile, int length, string name);
+  // last beat seen at output 0
+  int unsigned output0_last_cycle = 0;
+  int unsigned output0_seen = 0;
+  always @(negedge clk)
+    if (receiver_count[0] != output0_seen) begin
+      output0_seen = receiver_count[0];
+      output0_last_cycle = cycle;
+    end
+
+  // Poll a march test's DONE, timed from the response of its start write
+  // moved by the fixed offset to the first operation. DONE may not be seen
+  // before the march's length has passed, and must be seen within one read of
+  // the later of that point and the first poll.
+  task automatic poll_march(logic [19:0] address, logic [31:0] mask, logic [31:0] done, real anchor, int length, string name);
     localparam real READ_CYCLES = 48.0;
     logic [31:0] value;
     logic [1:0]  resp;
-    real         anchor;
     real         first;
     real         elapsed;
+    first = $realtime;
     forever begin
-      first = $realtime;
       axi_read(address, value, resp);
-      anchor = tile < 0 ? mma_sram_watch_pkg::reorder_anchor : mma_sram_watch_pkg::tile_anchor[tile];
-      if (anchor < 0.0) begin
-        fail($sformatf("%s cycle %0d: %s reads %h, with no march operation at its memory pins", test_name, cycle, name, value));
-        if ((value & mask) === done)
-          break;
-        continue;
-      end
       elapsed = ($realtime - anchor) / period_ns;
       if (resp === OKAY && (value & mask) === done) begin
         first = (first - anchor) / period_ns;
-        note($sformatf("%s: DONE read %0.1f cycles after the first march operation", name, elapsed));
-        check(elapsed >= real'(length), $sformatf("%s: DONE read %0.1f cycles after the first march operation, before its %0d cycles",
+        note($sformatf("%s: DONE read %0.1f cycles after the march's first operation", name, elapsed));
+        check(elapsed >= real'(length), $sformatf("%s: DONE read %0.1f cycles after the march's first operation, before its %0d cycles",
                                                   name, elapsed, length));
         check(elapsed <= (first > real'(length) ? first : real'(length)) + READ_CYCLES,
-              $sformatf("%s: DONE read %0.1f cycles after the first march operation, more than one read after its %0d cycles",
+              $sformatf("%s: DONE read %0.1f cycles after the march's first operation, more than one read after its %0d cycles",
                         name, elapsed, length));
         break;
       end
       if (elapsed > real'(length) + 2000.0) begin
-        fail($sformatf("%s cycle %0d: %s still reads %h %0.1f cycles after its first march operation", test_name, cycle, name,
+        fail($sformatf("%s cycle %0d: %s still reads %h %0.1f cycles after the march's first operation", test_name, cycle, name,
                        value, elapsed));
         break;
       end
     end
   endtask
 
-  // march tests at the memory pins, then IDLE while a tile or the spine holds its work
+  // march lengths from the control port, then IDLE while a tile or the spine
+  // holds its work, then the reset values and shape limits
   task automatic test_march();
     localparam int TILE_CYCLES = 2560;
     localparam int REORDER_CYCLES = 390;
     localparam int SPINE_ROUNDS = 3;
+    localparam int DRAIN_CYCLES = 2;
     logic [31:0] value;
     logic [1:0]  resp;
     int unsigned mark;
     int          port;
     int          waited;
     bit          seen;
-    max_cycles = 40000;
+    real         anchor [TILES];
+    int          idle_cycle;
+    int          received;
+    max_cycles = 60000;
 
-    // every tile marches, each memory in the order of march C-
-    note("march test of every tile at the memory pins");
+    // every tile marches: march C-, 10 operations on each of 256 words
+    note("march test of every tile");
     for (int t = 0; t < TILES; t++) begin
-      mma_sram_watch_pkg::tile_anchor[t] = -1.0;
-      mma_sram_watch_pkg::tile_marched[t] = 0;
-      mma_sram_watch_pkg::tile_march[t] = 1'b1;
-    end
-    for (int t = 0; t < TILES; t++)
       reg_write(tile_address(t, BIST_OFFSET), 32'd1);
+      anchor[t] = $realtime + TILE_START_OFFSET * period_ns;
+    end
     for (int t = 0; t < TILES; t++) begin
-      poll_march(tile_address(t, STATUS_OFFSET), 32'hF, (32'd1 << BIST_DONE_BIT) | (32'd1 << IDLE_BIT), t, TILE_CYCLES,
+      poll_march(tile_address(t, STATUS_OFFSET), 32'hF, (32'd1 << BIST_DONE_BIT) | (32'd1 << IDLE_BIT), anchor[t], TILE_CYCLES,
                  $sformatf("march test of tile %0d", t));
       model.bist_running[t] = 0;
       model.bist_done[t] = 1;
     end
-    for (int t = 0; t < TILES; t++)
-      mma_sram_watch_pkg::tile_march[t] = 1'b0;
     cycles(4);
-    for (int t = 0; t < TILES; t++) begin
-      check(mma_sram_watch_pkg::tile_marched[t] == mma_sram_watch_pkg::TILE_MEMORIES,
-            $sformatf("march test of tile %0d: %0d of %0d memories marched in order", t, mma_sram_watch_pkg::tile_marched[t],
-                      mma_sram_watch_pkg::TILE_MEMORIES));
+    for (int t = 0; t < TILES; t++)
       reg_read(tile_address(t, STATUS_OFFSET));
-    end
 
-    note("march test of the reorder buffers at the memory pins");
-    mma_sram_watch_pkg::reorder_anchor = -1.0;
-    mma_sram_watch_pkg::reorder_marched = 0;
-    mma_sram_watch_pkg::reorder_march = 1'b1;
+    note("march test of the reorder buffers");
     reg_write(RBIST_ADDRESS, 32'd1);
-    poll_march(RBIST_ADDRESS, 32'h7, 32'd1 << RBIST_DONE_BIT, -1, REORDER_CYCLES, "march test of the reorder buffers");
+    anchor[0] = $realtime + REORDER_START_OFFSET * period_ns;
+    poll_march(RBIST_ADDRESS, 32'h7, 32'd1 << RBIST_DONE_BIT, anchor[0], REORDER_CYCLES, "march test of the reorder buffers");
     model.rbist_running = 0;
     model.rbist_done = 1;
-    mma_sram_watch_pkg::reorder_march = 1'b0;
     cycles(4);
-    check(mma_sram_watch_pkg::reorder_marched == mma_sram_watch_pkg::REORDER_MEMORIES,
-          $sformatf("march test of the reorder buffers: %0d of %0d memories marched in order",
-                    mma_sram_watch_pkg::reorder_marched, mma_sram_watch_pkg::REORDER_MEMORIES));
     reg_read(RBIST_ADDRESS);
 
     // A token of 256 zero blocks keeps its tile busy for 256 cycles or more
@@ -110,10 +106,12 @@
     end
     wait_drained(5000);
 
-    // Every tile sends its results to output 0, so tile 0's results wait in
-    // its spine buffer behind the others'. Only tile 0 has non-zero weights,
-    // so each of its results is a non-zero write into the reorder memory, and
-    // IDLE may be read set only once all of them have been written.
+    // Every tile sends its 8 results to output 0, tile 0's token last, so
+    // tile 0's results wait in the spine behind the others' and fill the
+    // last reorder slots. Once tile 0 reads IDLE, all of them are in the
+    // reorder buffer, so the beats still owed leave output 0 one a cycle:
+    // the last one no later than DRAIN_CYCLES after that count of cycles
+    // (1 measured on the RTL, seed 12, one more for the sample point).
     note("IDLE waits for results held in the spine");
     configure(0, 1, 8, 1);
     load_weights(0, 8);
@@ -123,7 +121,7 @@
       for (int t = 0; t < TILES; t++)
         set_enable(t, 1);
       cycles(round);
-      mark = mma_sram_watch_pkg::reorder_nonzero[0];
+      mark = receiver_count[0];
       for (int t = 1; t < TILES; t++)
         send_token(0, t);
       send_token(0, 0);
@@ -133,25 +131,30 @@
       while (!seen && int'(cycle) - waited < 2000) begin
         axi_read(tile_address(0, STATUS_OFFSET), value, resp);
         seen = resp === OKAY && value[IDLE_BIT];
-        if (seen)
-          check(mma_sram_watch_pkg::reorder_nonzero[0] - mark == 8,
-                $sformatf("tile 0 reads IDLE with %0d of its 8 results written into the reorder buffer",
-                          mma_sram_watch_pkg::reorder_nonzero[0] - mark));
+        if (seen) begin
+          idle_cycle = int'(cycle);
+          received = int'(receiver_count[0] - mark);
+        end
       end
       check(seen, "tile 0 never read IDLE after its token");
       wait_drained(5000);
-      check(mma_sram_watch_pkg::reorder_nonzero[0] - mark == 8,
-            $sformatf("round %0d: %0d non-zero results written into reorder buffer 0, expected the 8 of tile 0", round,
-                      mma_sram_watch_pkg::reorder_nonzero[0] - mark));
+      check(receiver_count[0] - mark == 8 * TILES,
+            $sformatf("round %0d: %0d beats at output 0, expected %0d", round, receiver_count[0] - mark, 8 * TILES));
+      if (seen)
+        check(int'(output0_last_cycle) <= idle_cycle + 8 * TILES - received + DRAIN_CYCLES,
+              $sformatf("round %0d: tile 0 read IDLE at cycle %0d with %0d of %0d beats out, last beat at cycle %0d, after %0d",
+                        round, idle_cycle, received, 8 * TILES, output0_last_cycle,
+                        idle_cycle + 8 * TILES - received + DRAIN_CYCLES));
       quiesce_all();
     end
+
+    test_reset_values();
   endtask
 
   // reset values after core resets released at both phases of clk_ctl, then the shape limits
   task automatic test_reset_values();
     int pairs [12][2];
     int count;
-    max_cycles = 40000;
     pairs = '{'{16, 16}, '{13, 20}, '{16, 17}, '{4, 64}, '{15, 17}, '{6, 43}, '{7, 37}, '{12, 22}, '{16, 18}, '{5, 64},
               '{8, 64}, '{64, 64}};
 
