@@ -8,7 +8,9 @@ team needs to place, power, clock, reset, connect and test the cluster. The
 ports and the link protocols are given in *Trutnov-MMA interface*, the
 floorplan in *Cluster floorplan* and the grid in *Cluster power grid*.
 
-Each figure names the run that made it. Three runs are quoted.
+Each figure names the run that made it. The layout described here is the
+final layout of both levels, that of commit ``ddeff27``, in which the
+cluster's ECO stage last changed. Two runs on it are quoted.
 
 .. list-table::
    :header-rows: 1
@@ -16,22 +18,30 @@ Each figure names the run that made it. Three runs are quoted.
    * - name used here
      - run
      - record
-   * - sign-off 1852956
-     - the cluster's whole sign-off on the layout of commit ``1852956``
-     - ``runs/signoff-cluster.rst``, ``runs/signoff.csv``
-   * - sign-off 7e55958
-     - the tile's whole sign-off on commit ``7e55958``, repeated with the
-       same figures on ``852aee8``
-     - ``runs/signoff-tile.rst``, ``runs/signoff.csv``
-   * - rebuild 665411a
-     - both levels rebuilt from synthesis to GDS after the staging write of
-       ``tile_regs`` was rewritten (commit ``665411a``), with the flow's own
-       reports; not yet judged by sign-off
+   * - sign-off ddeff27
+     - four sign-off runs on the layout of commit ``ddeff27``: the tile's
+       whole run (SIGNOFF PASS, 28 checks passed); the cluster's run of every
+       check but DRC (27 passed, and the levels check failed only because no
+       whole run of the tile had judged its GDS yet); the cluster's power,
+       drop and levels checks run again after the tile's whole run, with
+       each tile counted at the 79.06 mW of that run (all three passed); and
+       the cluster's DRC (passed, on 409 of the die's 2,044 windows)
+     - ``runs/signoff.csv``
+   * - flow ddeff27
+     - the flow's own reports of the same layout, and OpenROAD's timing of
+       its final DEF with the flow's extracted parasitics
      - the flow's reports under ``build/``
 
-A figure marked *release run* is to be taken from the release run, which
-replaces the figures of the runs above. The design is not signed off (see
-the README).
+The cluster's run of every check but DRC counted each tile at 0 W, so
+its power and drop are not quoted. Sign-off ddeff27 met setup and hold in
+both modes at every corner. The worst setup slack was +26.7 ps in the tile
+and +10.5 ps in the cluster (SS), and the worst hold slack +8.8 ps in the
+tile and +10.5 ps in the cluster (FF).
+
+The release run, which rebuilds both levels from a clean checkout and
+judges them again, replaces these figures. A figure marked *release run*
+is not yet available from a run on this layout. The design is not signed
+off (see the README).
 
 Outline and layers
 ------------------
@@ -104,9 +114,9 @@ Pins
 
 All 1,038 signal pins lie on the die's edge, two tracks apart, on the
 layers that the grid stage offers: M4 and M6 on the west and east edges,
-M5 and M7 on the south edge. The spans below are those of rebuild
-665411a. The pin placer places them again on every run, so the chip takes
-the pin positions from the cluster's abstract of the release.
+M5 and M7 on the south edge. The spans below are those of the final DEF
+of flow ddeff27. The pin placer places them again on every run, so the
+chip takes the pin positions from the cluster's abstract of the release.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +229,7 @@ package: a smaller pad holds fewer crossings and raises the drop.
      - 5 um east of each ``VDD`` strap
      - the die, and 0.544 um every 2.0 um over the reorder SRAMs
 
-The strap centres are those of the DEF of rebuild 665411a, in the
+The strap centres are those of the final DEF of flow ddeff27, in the
 cluster's own frame. Every bump pad holds three straps of its own net on
 each of M8 and M9, and the chip's supply meets the cluster there. The
 cluster's M8 straps also end on the die's west and east edges at the y
@@ -243,23 +253,19 @@ power. The power and the drop are therefore estimates.
    * - figure
      - value
      - run
-     - release run
    * - cluster power under the virus load
-     - 605.9 mW, 589.7 mW of it in the tiles and SRAMs (estimate)
-     - sign-off 1852956
-     - figure from the release run
+     - 736.4 mW (estimate): 632.5 mW in the eight tiles, 68.6 mW in the
+       reorder SRAMs and 35.3 mW in the spine's cells
+     - sign-off ddeff27
    * - tile power under its own virus load
-     - 65.2 mW (estimate)
-     - sign-off 7e55958
-     - figure from the release run
+     - 79.06 mW (estimate), 52.5 mW of it in its SRAMs
+     - sign-off ddeff27
    * - current a net at 0.70 V
-     - 0.866 A, 19.2 mA a bump
-     - from the cluster power and 45 bumps a net
-     - figure from the release run
+     - 1.05 A, 23.4 mA a bump
+     - from the cluster power of sign-off ddeff27 and 45 bumps a net
    * - at 1.25 times the virus power
-     - 0.757 W, 1.08 A a net, 24.0 mA a bump
+     - 0.920 W, 1.31 A a net, 29.2 mA a bump
      - the same
-     - figure from the release run
 
 The specification limits the static drop to 3% of the supply per net at
 1.25 times the virus power, which is 2.4% at the virus power, since static
@@ -283,34 +289,35 @@ need a budget of their own.
    * - tile
      - 0.4%
      - 0.5%
-     - 0.236% on each net (estimate)
-     - 0.30%
-     - sign-off 7e55958
+     - 0.237% ``VDD``, 0.236% ``VSS`` (estimate)
+     - 0.30%, 0.30%
+     - sign-off ddeff27
    * - cluster
      - 2.0%
      - 2.5%
-     - 1.41% ``VDD``, 1.44% ``VSS`` (estimate)
-     - 1.76%, 1.80%
-     - sign-off 1852956
+     - 1.46% ``VDD``, 1.49% ``VSS`` (estimate)
+     - 1.83%, 1.86%
+     - sign-off ddeff27
    * - both
      - 2.4%
      - 3.0%
-     - 1.65%, 1.68%
-     - 2.06%, 2.10%
-     -
+     - 1.70%, 1.72%
+     - 2.12%, 2.15%
+     - sign-off ddeff27
    * - left unused
      -
      -
      -
-     - 0.94% ``VDD``, 0.90% ``VSS``
-     -
+     - 0.88% ``VDD``, 0.85% ``VSS``
+     - sign-off ddeff27
 
 The figures at 1.25 times are the measured drops scaled by 1.25. The
-release run gives each level's drop again (*figure from the release
-run*). The cluster's worst drop lies at the reorder SRAMs
-(``g_port[1].u_reorder``), and the analysis treats each tile as one node
-fed through its abstract's supply pins, so the tile's internal drop is
-taken from the tile's own sign-off.
+cluster's drop is that of the rerun of its power and drop checks, in
+which each tile draws the 79.06 mW of the tile's own run. The worst drop
+of either net lies at the reorder SRAMs of port 1
+(``g_port[1].u_reorder``, 10.2 mV on ``VDD`` and 10.4 mV on ``VSS``).
+The analysis treats each tile as one node fed through its abstract's
+supply pins, so the tile's internal drop is taken from the tile's own run.
 
 Clocks
 ------
@@ -344,15 +351,18 @@ two pins beyond that uncertainty. In shift mode both clocks run at 10 ns
 with aligned edges.
 
 Inside the cluster, buffers at the root of ``clk_ctl`` delay its few
-registers towards the mean arrival of ``clk``. In rebuild 665411a the
-clock tree stage put 22 delay cells there, and on the extracted wires the
-mean arrival of ``clk`` was 9.5 ps earlier than that of ``clk_ctl`` at SS
-and 21.8 ps later at FF (section *Insertion delay and pin load*). Paths
-between the two clocks then have the slacks below, from OpenROAD's timing
-of the rebuild's final DEF and extracted parasitics in functional mode. An offset
-of ``clk_ctl``'s pin against ``clk``'s moves these slacks one for one, so
-the chip must hold ``clk_ctl`` within 29.0 ps ahead of ``clk`` and within
-55.4 ps behind it. These bounds are not sign-off figures (*release run*).
+registers towards the mean arrival of ``clk``. In flow ddeff27 the clock
+tree stage put 22 delay cells there. By OpenROAD's timing of the final DEF
+and extracted parasitics of flow ddeff27 in functional mode, the mean
+arrival of ``clk`` was 9.5 ps earlier than that of ``clk_ctl`` at SS and
+21.8 ps later at FF, and paths between the two clocks have the slacks
+below. An offset of ``clk_ctl``'s pin against ``clk``'s moves these
+slacks one for one, so the chip must hold ``clk_ctl`` within 28.9 ps ahead
+of ``clk`` and within 55.4 ps behind it. These bounds are not sign-off
+figures. Sign-off ddeff27's clocks check puts the mean arrival of
+``clk_ctl`` 14.1 ps (SS) and 12.2 ps (FF) earlier against ``clk`` than
+OpenROAD does (section *Insertion delay and pin load*), so the bounds are
+uncertain by about that much.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +374,13 @@ the chip must hold ``clk_ctl`` within 29.0 ps ahead of ``clk`` and within
      - limits an offset of ``clk_ctl``
    * - ``clk`` to ``clk_ctl``
      - +374.1 ps
-     - +72.5 ps
+     - +72.6 ps
      - +55.4 ps
      - arriving later than ``clk``
    * - ``clk_ctl`` to ``clk``
-     - +188.8 ps
-     - +139.0 ps
-     - +29.0 ps
+     - +188.9 ps
+     - +138.9 ps
+     - +28.9 ps
      - arriving earlier than ``clk``
 
 Insertion delay and pin load
@@ -388,50 +398,44 @@ from the pin.
 
    * - clock
      - corner
-     - sign-off 1852956
-     - rebuild 665411a
-     - release run
+     - sign-off ddeff27
+     - flow ddeff27
    * - ``clk``
      - SS
-     - 436.9 ps
-     - 426.8 ps
-     - figure from the release run
+     - 438.7 ps
+     - 426.9 ps
    * - ``clk``
      - TT
-     - 334.2 ps
+     - 336.5 ps
      - not reported
-     - figure from the release run
    * - ``clk``
      - FF
-     - 275.4 ps
+     - 278.1 ps
      - 266.8 ps
-     - figure from the release run
    * - ``clk_ctl``
      - SS
-     - 438.0 ps
+     - 434.1 ps
      - 436.3 ps
-     - figure from the release run
    * - ``clk_ctl``
      - TT
-     - 316.6 ps
+     - 314.5 ps
      - not reported
-     - figure from the release run
    * - ``clk_ctl``
      - FF
-     - 244.9 ps
+     - 244.1 ps
      - 245.0 ps
-     - figure from the release run
 
-The sign-off figures are those of its clocks check. The tiles' share of the
+The sign-off figures are those of its clocks check, and the flow's those
+of its final timing report, which covers SS and FF only. The tiles' share of the
 tree comes from their timing views, and the reorder SRAMs' clock pins from
 their typical-only views, so the insertion delay is an estimate. The port
 budgets count from the mean arrival, so the chip must clock the source
 router and the output receiver at the time at which the cluster's
 registers see the clock, that is, with the cluster's clock pins driven
 early by the insertion delay above, as for any hard block with its own
-tree. The cluster's skew at the registers was 52.0 ps against the
-specification's 100 ps, and the clock slew at the registers 53.6 ps (TT)
-against sign-off's 60 ps (sign-off 1852956).
+tree. The cluster's skew at the registers was 48.2 ps against the
+specification's 100 ps, and the clock slew at the registers 39.5 ps (TT)
+against sign-off's 60 ps (sign-off ddeff27).
 
 .. list-table::
    :header-rows: 1
@@ -449,9 +453,9 @@ against sign-off's 60 ps (sign-off 1852956).
      - 0.52, 0.55, 0.60 fF
      - 0.42 fF
 
-The cells are those of rebuild 665411a's netlist, the pin capacitances
-those of the kit's Liberty views, and the wire that of the rebuild's
-extracted parasitics (*release run*). Sign-off times every input with a
+The cells are those of the final netlist of flow ddeff27, the pin
+capacitances those of the kit's Liberty views, and the wire that of the
+same flow's extracted parasitics. Sign-off times every input with a
 ``BUFx2_ASAP7_75t_R`` as its driver and every output with 10 fF of load.
 
 Resets
@@ -464,8 +468,8 @@ must last at least 4 cycles of their clock. Each passes its own reset
 synchronizer and then two further flip-flops on its clock, so every
 functional register sees a reset that is synchronous in assertion and
 release. The constraints bound each reset's wire to its synchronizer to
-500 ps from the pin, and the recovery check there had +345.2 ps at SS
-(sign-off 1852956). In shift mode ``test_mode`` bypasses both
+500 ps from the pin, and the recovery check there had +265.5 ps at SS
+(sign-off ddeff27). In shift mode ``test_mode`` bypasses both
 synchronizers, and the resets then reach the registers directly, timed
 with 2 ns outside the pin as every shift input.
 
@@ -562,8 +566,8 @@ First access after a reset
      - ``+test=core_reset`` (output 0 holds one credit and sends one beat
        on it)
 
-These runs pass on the RTL and, at sign-off 1852956, on the synthesized and
-the routed netlist of the cluster from four starting states (gate-level
+These runs pass on the RTL and, in sign-off ddeff27, on the synthesized
+and the routed netlist of the cluster from four starting states (gate-level
 check).
 
 Port budgets
@@ -631,12 +635,11 @@ the sign-off configuration (``signoff/cluster.toml``) give the same.
 
 Every input is timed with a ``BUFx2_ASAP7_75t_R`` as its driver and every
 output with 10 fF of load. The tightest port is the source input. Its
-worst setup slack was +16.1 ps at SS (``src3_data[13]`` into its input
-register, sign-off 1852956) and +4.8 ps in rebuild 665411a
-(``src1`` into its input register, the flow's extracted timing), so the
-router's 650 ps is a hard bound. The worst output setup slack was +77.4 ps
-at ``src2_credit`` and the worst output hold slack +48.4 ps at FF
-(sign-off 1852956).
+worst setup slack was +10.5 ps at SS (``src2_data[44]`` into its input
+register, sign-off ddeff27) and +4.7 ps on the same path in flow ddeff27's
+extracted timing, so the router's 650 ps is a hard bound. The worst output
+setup slack was +162.6 ps at SS (``out0_tag[1]``) and the worst output
+hold slack +47.9 ps at FF (``scan_out[20]``), both in sign-off ddeff27.
 
 What the cluster assumes of the router and the receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,10 +709,11 @@ are not timed, and the project makes no test patterns.
      - 102
      - as shifted in
 
-The lengths are those that the stitching reported in rebuild 665411a, and
-the same as in the layout of sign-off 1852956, where ``make
-check-cluster-scan`` traced every chain and shifted a pattern through it
-in the simulator. The kit's scan flip-flops have an inverting output, so a
+The lengths are those that the stitching reported in flow ddeff27, and
+the same as in the earlier layout of commit ``1852956``, on which ``make
+check-cluster-scan`` last traced every chain and shifted a pattern through
+it in the simulator. That check has not yet run on the final layout
+(*release run*). The kit's scan flip-flops have an inverting output, so a
 chain's output is the complement of its input when it passes an odd number
 of inversions. The 16,875 scan flip-flops of the spine and the 76,224 of
 the tiles are all in the chains; the four flip-flops of the reset
@@ -763,12 +767,14 @@ The sequence is:
 
 The cycle counts are those of the specification (*Tile*, *Spine*).
 ``make check-bist-netlist`` ran both tests through the control port on the
-routed netlists of rebuild 665411a, with each tile copy's own netlist, and
-found every one of the 56 memories passing, with accesses over 2,560
-cycles at the tiles' memories and 388 at the reorder SRAMs (commit
-``300eead``). A stuck bit planted behind each of the three compare paths
-failed exactly its memory. The memories are the behavioural models of
-``rtl/macros``.
+routed netlists of the earlier layout of commit ``665411a``, with each tile
+copy's own netlist, and found every one of the 56 memories passing, with
+accesses over 2,560 cycles at the tiles' memories and 388 at the reorder
+SRAMs (commit ``300eead``). A stuck bit planted behind each of the three
+compare paths failed exactly its memory. That check has not yet run on the
+final layout (*release run*). On it, sign-off ddeff27's gate-level check
+passed the bench's ``+test=bist`` run on the routed netlist. The memories
+are the behavioural models of ``rtl/macros``.
 
 Estimates
 ---------
@@ -785,8 +791,9 @@ typical-only models, and are estimates.
      - the SRAMs' typical-only Liberty views, derated by 10%
    * - the cluster's timing, insertion delay and skew
      - the tile's timing views in place of its netlist (``make
-       check-flat-timing`` on the layout of ``1852956`` found +17.9 ps of
-       setup and +9.2 ps of hold with the tiles' netlists and parasitics)
+       check-flat-timing`` on the earlier layout of commit ``1852956`` found
+       +17.9 ps of setup and +9.2 ps of hold with the tiles' netlists and
+       parasitics; on the final layout, *release run*)
    * - power and drop at both levels
      - the SRAMs' Liberty power plus the specification's figure for each
    * - the cluster's drop
