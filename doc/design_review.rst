@@ -6,8 +6,8 @@ it against the requirements (R1 to R9). The revised plan was reviewed
 again for its hazards at mode changes, resets and shared resources (C1 to
 C5). The protocol models added three cases (M1 to M3), which are described
 step by step in *Protocol models*. A review of the implementation before
-release added I1 to I8, whose covering run is the release run where it
-has not yet been made. Runs named ``+test=NAME`` are those of
+release added I1 to I8; the release run is that of release 1.0
+(commit ``296d880``, ``runs/release-1.0.rst``). Runs named ``+test=NAME`` are those of
 the cluster testbench (*Verification*), and the other names are runs of
 ``make model``.
 
@@ -213,7 +213,8 @@ the cluster testbench (*Verification*), and the other names are runs of
        cluster's floorplan stops on a tile abstract of another size. The
        limits hold die-area goals of 18,500 um2 for the tile and 202,100 um2
        for the cluster (``643934a``).
-     - pending: release run
+     - release run: goals passed at both levels, 18,476 um2 and 202,074
+       um2
    * - I4
      - The virus is to access every SRAM every cycle, but the virus run
        reads the accumulator SRAMs 0 times a cycle and writes the queue and
@@ -229,8 +230,9 @@ the cluster testbench (*Verification*), and the other names are runs of
        rate inside the cluster, and the power analysis now takes the virus
        window alone (``3ff27a9``). The drop analysis charges every SRAM its
        full figure whatever its rate.
-     - ``make check-virus-rates`` (``3ff27a9``); power and drop: pending:
-       release run
+     - ``make check-virus-rates`` (``3ff27a9``); release run: 79.1 mW a
+       tile and 736.4 mW in the cluster over the virus window, drop 0.237%
+       and 1.49%
    * - I5
      - The synthesized tile has 34,862 logic cells against the estimate of
        26,000 and the spine 40,616 against 16,000, with the column count
@@ -251,7 +253,7 @@ the cluster testbench (*Verification*), and the other names are runs of
        only, and the routed cluster with its tiles, the spine's cells by
        unit, the reorder SRAMs and the M8 and M9 straps and bumps over one
        corner (``make pictures``).
-     - ``make pictures`` on the rebuild of ``665411a``; pending: release run
+     - ``make pictures`` on the layouts of the release commit
    * - I7
      - No whole sign-off of both levels has run from a clean checkout, which
        the exit criteria require.
@@ -259,7 +261,8 @@ the cluster testbench (*Verification*), and the other names are runs of
      - ``make signoff`` rebuilds both levels from a clean checkout to GDS
        and runs the sign-off command and the project's checks on each, with
        ``SIGNOFF_FLAGS=--release`` (``5808eab``).
-     - pending: release run
+     - release run: ``SIGNOFF PASS`` at both levels with the release bars,
+       and all 19 steps of ``make signoff`` passed
    * - I8
      - The cluster's record check has not been seen to pass in a whole run:
        its rows were written by a partial run (``cf0cdc9``), and no whole
@@ -267,4 +270,5 @@ the cluster testbench (*Verification*), and the other names are runs of
      - medium
      - The rows stand in ``runs/signoff.csv``, and the release run compares
        the cluster's figures against them.
-     - pending: release run
+     - release run: the cluster's record check passed, 29 of 29 items,
+       in a whole run

@@ -38,10 +38,12 @@ both modes at every corner. The worst setup slack was +26.7 ps in the tile
 and +10.5 ps in the cluster (SS), and the worst hold slack +8.8 ps in the
 tile and +10.5 ps in the cluster (FF).
 
-The release run, which rebuilds both levels from a clean checkout and
-judges them again, replaces these figures. A figure marked *release run*
-is not yet available from a run on this layout. The design is not signed
-off (see the README).
+The release run of release 1.0 (commit ``296d880``,
+``runs/release-1.0.rst``) rebuilt both levels from a clean checkout to the
+same layout, bit for bit, and judged them with the release bars: ``SIGNOFF
+PASS`` at both levels, with the same figures as sign-off ddeff27 (its
+record check compared them, within 2%). Where a figure below is marked
+*release run*, that run gives it.
 
 Outline and layers
 ------------------
@@ -712,8 +714,9 @@ are not timed, and the project makes no test patterns.
 The lengths are those that the stitching reported in flow ddeff27, and
 the same as in the earlier layout of commit ``1852956``, on which ``make
 check-cluster-scan`` last traced every chain and shifted a pattern through
-it in the simulator. That check has not yet run on the final layout
-(*release run*). The kit's scan flip-flops have an inverting output, so a
+it in the simulator. On the final layout the release run's ``make
+check-cluster-scan`` traced all 21 chains and shifted a pattern through
+each (*release run*). The kit's scan flip-flops have an inverting output, so a
 chain's output is the complement of its input when it passes an odd number
 of inversions. The 16,875 scan flip-flops of the spine and the 76,224 of
 the tiles are all in the chains; the four flip-flops of the reset
@@ -771,8 +774,9 @@ routed netlists of the earlier layout of commit ``665411a``, with each tile
 copy's own netlist, and found every one of the 56 memories passing, with
 accesses over 2,560 cycles at the tiles' memories and 388 at the reorder
 SRAMs (commit ``300eead``). A stuck bit planted behind each of the three
-compare paths failed exactly its memory. That check has not yet run on the
-final layout (*release run*). On it, sign-off ddeff27's gate-level check
+compare paths failed exactly its memory. On the final layout the release
+run's ``make check-bist-netlist`` found all 56 memories passing, and its
+fault run failed exactly the planted memory each time (*release run*). On it, sign-off ddeff27's gate-level check
 passed the bench's ``+test=bist`` run on the routed netlist. The memories
 are the behavioural models of ``rtl/macros``.
 
@@ -793,7 +797,8 @@ typical-only models, and are estimates.
      - the tile's timing views in place of its netlist (``make
        check-flat-timing`` on the earlier layout of commit ``1852956`` found
        +17.9 ps of setup and +9.2 ps of hold with the tiles' netlists and
-       parasitics; on the final layout, *release run*)
+       parasitics; on the final layout the release run found +4.8 ps of
+       setup at SS and +8.8 ps of hold at FF, *release run*)
    * - power and drop at both levels
      - the SRAMs' Liberty power plus the specification's figure for each
    * - the cluster's drop
@@ -815,10 +820,13 @@ Hand-off views
      - ``make cluster-gds``
    * - LEF abstract
      - ``make tile-lef``
-     - with the release
+     - ``make handoff`` (``build/handoff/cluster/mma_cluster.lef``)
    * - Liberty, slow, typical and fast corners
      - ``make tile-views``
-     - with the release
+     - ``make handoff``, one timer run a corner; ``make
+       check-handoff-liberty`` compares it with the routed cluster and
+       fails at the control port's write strobes, where the view is up to
+       16.4 ps pessimistic (README, *Release 1.0*)
    * - Verilog netlist
      - ``make tile-final``
      - ``make cluster-final`` (``build/cluster/final.v``)
@@ -830,4 +838,14 @@ Hand-off views
      - ``constraints/cluster_func.sdc``, ``constraints/cluster_shift.sdc``
    * - virus activity for power
      - the ``+test=virus`` run of the cluster testbench
-     - the same run
+     - the same run; ``make handoff`` writes the SAIF of its virus window
+       (5,559 to 6,359 ns of ``+test=virus +seed=4``) simulated on both
+       final netlists, with the power each instance was charged at
+       sign-off
+   * - bumps and feed points of the drop analysis
+     - the tile is fed over its M6 supply pins
+     - ``make handoff`` (``cluster_power.toml`` and ``bumps.csv``)
+
+``make handoff`` builds every view above into ``build/handoff/`` with a
+``MANIFEST.txt`` that names each file's source, commit and checksum. It ran
+on the release build of ``296d880``.

@@ -3,7 +3,9 @@ Runs
 
 The RTL is frozen from commit ``dedbeee`` on, after the tile's whole
 sign-off and the cluster's first route called for no RTL change. The
-cluster's whole sign-off called for none either.
+cluster's whole sign-off called for none either. The one change since, the
+staging write of ``tile_regs`` with constant selects (``665411a``), was
+called for by the mutation report (``mutants-tool-fault``).
 
 One row for each run that decided something, at the commit it ran on.
 WNS and TNS are setup at SS in function, hold is the worst hold slack at
@@ -173,3 +175,43 @@ netlists that the repository does not hold in that form.
      - 0
      - 10,997
      - signoff-cluster
+   * - both levels rebuilt after the staging rewrite; cluster sign-off's
+       timing checks
+     - both
+     - 665411a
+     - GDS; sign-off's slack passed, electrical failed on 19 clock-gate
+       enables up to 21 ps over the slew limit (the flow's check skipped
+       them as constant under case analysis)
+     - +9.2 (cluster)
+     - 0
+     - +2.7 (cluster)
+     - 0
+     - 0
+     - --
+     - mutants-tool-fault
+   * - cluster ECO with the limits checked on free test inputs and 5 ps
+       timing margins; whole tile sign-off and cluster sign-off of every
+       check, recorded
+     - both
+     - ddeff27
+     - sign-off: tile SIGNOFF PASS (28 passed); cluster 27 passed with drc
+       in a run of its own, levels then open for want of a whole tile run
+     - +26.7 / +10.5
+     - 0
+     - +8.8 / +10.5
+     - 0
+     - 0
+     - 6,347 / 10,629
+     - signoff.csv
+   * - release 1.0, make signoff from a clean clone with the release bars
+     - both
+     - 296d880
+     - sign-off with the release bars: SIGNOFF PASS at both levels (29
+       and 30 passed), and all 19 steps of make signoff passed
+     - +26.7 / +10.5
+     - 0
+     - +8.8 / +10.5
+     - 0
+     - 0
+     - 6,347 / 10,629
+     - release-1.0
