@@ -436,7 +436,7 @@ run passed. The time is the wall time of one run on the shared build machine.
      - 13,740
      - 1.8
 
-The twelve runs take 24.5 s together. In the sign-off bench check the
+The runs of the table took 24.5 s together in that earlier measurement, which predates the ``march`` run (about 1.6 s for its 9,772 cycles in the four-state simulator, on the bench of the release commit). In the sign-off bench check the
 eleven runs of the design description took 15.2 s together by the
 simulator's own wall times, and the whole check 132 s with its build. The
 registers run takes most of the time, because the 4,096 accesses to the
