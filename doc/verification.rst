@@ -500,8 +500,8 @@ the runs ``march`` and ``reset_values`` of the earlier bench are one run,
 ``march``, which times each march from the response of its start write and
 checks ``IDLE`` against the beats at output 0 (see *Runs*). On the current
 RTL with this bench (``signoff run signoff/tile.toml --only mutants`` and
-the same for the cluster), the tile caught 29 of 30 and 18 of 20, the
-cluster 29 of 30 and 20 of 20. The ``march`` run catches the tile's march
+the same for the cluster, and again in the release run of ``296d880``), the
+tile caught 29 of 30 and 18 of 20, the cluster 29 of 30 and 20 of 20. The ``march`` run catches the tile's march
 with its read-only element taken as a pair (``mbist.sv`` line 51, cluster
 draw: ``DONE`` read 2,838 cycles after the first operation against 2,560
 and one read) and ``IDLE`` read while results wait in the spine

@@ -165,9 +165,14 @@ Both checks pass, and both ``tool:`` rows are removed from
   (``mma_tile.sv`` line 257); the march test's read-only element taken as a
   pair (``mbist.sv`` line 51, the known weak spot of the march length).
 
-Every survivor got a test: the memory monitors of the bench and the runs
-``march`` and ``reset_values`` (commit ``9bf248a``, the test plan,
-Memory monitors and Runs). With the same draw, ``--only mutants`` then gave:
+A first answer bound monitors to the memory models' pins (commit
+``9bf248a``); with it the same draw gave 30 of 30 and 18 of 20 in the tile
+and 30 of 30 and 20 of 20 in the cluster. The sign-off's design check
+refuses a bench that reaches inside the design, so the monitors were taken
+out (``9bfc60f``) and the bench checks from the ports alone: the run
+``march`` times each march test from its start and checks ``IDLE`` against
+the results still owed at an output. The release run's mutation check, on
+that bench, gave:
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +182,17 @@ Memory monitors and Runs). With the same draw, ``--only mutants`` then gave:
      - control
      - left
    * - tile
-     - 30 of 30
+     - 29 of 30
      - 18 of 20
-     - ``result_out.sv`` line 163 and ``tile_regs.sv`` line 244: fields that
-       change while their valid is low, which the interface does not define
+     - the queue SRAM's write clock inverted (``sram_1r1w_128x64.sv`` line
+       12), and ``result_out.sv`` line 163 and ``tile_regs.sv`` line 244,
+       fields that change while their valid is low
    * - cluster
-     - 30 of 30
+     - 29 of 30
      - 20 of 20
-     - none
+     - the accumulator's read on a block's first pass (``accumulate.sv``
+       line 72)
+
+None of the four changes a port that the specification defines, so no
+bench through the ports can catch it; they are listed as weaknesses in the
+test plan (*Mutation check*). The march-length and idle mutants are caught.
