@@ -115,7 +115,7 @@ Main figures
 The power now counts the virus window alone (``from_ns`` and ``to_ns`` of
 the power settings), not the weight loading before it; that is most of the
 rise at both levels. Own checks of the same run: flat timing +4.8 ps setup
-at SS and +8.8 ps hold at FF in function and shift (laypnr's timer, both
+at SS and +8.8 ps hold at FF in function and shift (the router's timer, both
 netlists with each tile copy's parasitics); skew 22.5 ps in the tile; scan
 shift through both tile chains and all 21 cluster chains; 56 of 56 SRAMs
 pass their march test through the control port on the final netlists, and
