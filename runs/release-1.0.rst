@@ -185,4 +185,5 @@ Continuous integration
 
 ``.ci/run`` on a fresh clone of ``2f00372`` (the release commit with the
 tools notes), with an empty ``HOME``, while the Liberty check ran: 21
-passed, 0 failed, in 671 s.
+passed, 0 failed, in 671 s. Again on ``384d222``, with the release records, on an otherwise idle
+machine: 21 passed, 0 failed, in 582 s.
