@@ -9,6 +9,11 @@ synthesize = NUM_CORES=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(3)/
 # $(call layout,SCRIPT,LOG): one stage of the layout flow
 layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
 
+# $(call layout_view,SCRIPT,LOG): a session that writes a timing view, with
+# the inputs of a gate that carry one signal timed one at a time, as
+# sign-off times them (timing_view_stage.tcl)
+layout_view = STAGE_SCRIPT=$(1) laypnr -threads $(THREADS) -no_splash -exit tools/timing_view_stage.tcl > $(2) 2>&1 || { tail -n 30 $(2); false; }
+
 # $(call layout_checked,SCRIPT,LOG,RECORD): the same, ending in failure on
 # anything dropped or guessed, such as a constraint that matches nothing
 layout_checked = STAGE_SCRIPT=$(1) laypnr -threads $(THREADS) -no_splash --run-record $(3) --no-guess --allow STA-1140,STA-1122,STA-1556 -exit tools/checked_stage.tcl > $(2) 2>&1 || { tail -n 30 $(2); false; }
