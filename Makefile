@@ -39,7 +39,7 @@ CI_LANE_TILE := function-tile check-latency check-latency-fault \
   check-tile-regs-rewrite check-tile-regs-rewrite-fault check-virus-rates check-virus-rates-fault \
   check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault
 CI_LANE_LAYOUT := tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
-  check-tile-slvt check-slvt-fault
+  check-tile-slvt check-slvt-fault check-handoff-liberty-tile check-handoff-liberty-tile-fault
 CI_STEPS := $(CI_LANE_CLUSTER) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 ci:
@@ -119,7 +119,7 @@ tile-eco: $(TILE)/9_eco.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 tile-lef: $(TILE)/mma_tile.lef
-tile-views: $(TILE)/final.gds $(TILE)/mma_tile.lef $(foreach corner,slow typical fast,$(TILE)/mma_tile_$(corner).lib)
+tile-views: $(TILE)/final.gds $(TILE)/mma_tile.lef $(foreach corner,slow typical fast,$(TILE)/mma_tile_$(corner).lib $(TILE)/views/mma_tile_$(corner).lib)
 
 $(TILE)/synth.v: $(call content,$(RTL) $(TILE_SDC) tools/synth.tcl)
 	mkdir -p $(TILE)
@@ -162,10 +162,24 @@ $(TILE)/final.gds: $(TILE)/final.def $(call content,flow/tile/merge_gds.py)
 $(TILE)/mma_tile.lef: $(TILE)/5_dplace.odb $(call content,flow/tile/abstract.tcl $(TILE_COMMON))
 	$(TILE_ENV) $(call layout,flow/tile/abstract.tcl,$(TILE)/abstract.log)
 
-# one timing view for each corner, each in a session of its own; the views
-# are named targets, since the cluster's stamps cannot chain to a pattern
+# Timing views, one for each corner, each in a session of its own. The
+# views are named targets, since the cluster's stamps cannot chain to a
+# pattern. There are two sets:
+# - layout views ($(TILE)/mma_tile_CORNER.lib), written as for release 1.0,
+#   with the router's timer timing a gate's inputs that carry one signal as
+#   switching together; the cluster's synthesis and layout read these, so
+#   that its database stays that of 1.0;
+# - sign-off views ($(TILE_VIEWS)/mma_tile_CORNER.lib), with such inputs
+#   timed one at a time, as OpenROAD times them; the cluster's sign-off, its
+#   own checks and the hand-off read these.
+TILE_VIEWS := $(TILE)/views
 $(foreach corner,slow typical fast,$(TILE)/mma_tile_$(corner).lib): $(TILE)/mma_tile_%.lib: $(TILE)/final.odb $(TILE)/mma_tile.spef $(call content,flow/tile/timing_view.tcl $(TILE_COMMON))
-	$(TILE_ENV) VIEW_CORNER=$* $(call layout,flow/tile/timing_view.tcl,$(TILE)/mma_tile_$*.log)
+	$(TILE_ENV) VIEW_CORNER=$* VIEW_FILE=$@ $(call layout,flow/tile/timing_view.tcl,$(TILE)/mma_tile_$*.log)
+
+$(foreach corner,slow typical fast,$(TILE_VIEWS)/mma_tile_$(corner).lib): $(TILE_VIEWS)/mma_tile_%.lib: $(TILE)/final.odb $(TILE)/mma_tile.spef \
+    $(call content,flow/tile/timing_view.tcl tools/timing_view_stage.tcl $(TILE_COMMON))
+	mkdir -p $(@D)
+	$(TILE_ENV) VIEW_CORNER=$* VIEW_FILE=$@ $(call layout_view,flow/tile/timing_view.tcl,$(TILE_VIEWS)/mma_tile_$*.log)
 
 # the netlist of the last stage that CI runs, against the RTL
 tile-equivalence: $(TILE)/4_gplace.odb
@@ -265,7 +279,7 @@ check-latency-fault:
 early-tile: $(TILE)/4_gplace.odb
 	signoff run signoff/tile.toml --early $(TILE)/4_gplace.def -j $(THREADS) --out build/signoff/ci-tile-early
 
-early-cluster: $(CLUSTER)/synth.v $(TILE)/mma_tile.lef $(foreach corner,slow typical fast,$(TILE)/mma_tile_$(corner).lib)
+early-cluster: $(CLUSTER)/synth.v $(TILE)/mma_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/mma_tile_$(corner).lib)
 	signoff run signoff/cluster.toml --early $(CLUSTER)/synth.v -j $(THREADS) --out build/signoff/ci-cluster-early
 
 model:

@@ -55,7 +55,7 @@ SKEW_BLOCKS_tile =
 SKEW_DEF_cluster ?= $(firstword $(shell ls -t $(wildcard $(foreach stage,final 8_route 7_groute 6_cts,build/cluster/$(stage).def))) build/cluster/final.def)
 SKEW_SPEF_cluster ?= $(if $(filter build/cluster/final.def,$(SKEW_DEF_cluster)),build/cluster/mma_cluster.spef)
 SKEW_SDC_cluster ?= constraints/cluster_func.sdc
-SKEW_LIBERTY_cluster = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(or $(TILE_SLOW_LIB),build/tile/mma_tile_slow.lib)
+SKEW_LIBERTY_cluster = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib build/tile/views/mma_tile_slow.lib
 SKEW_LEF_cluster = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_ABSTRACT)
 SKEW_BLOCKS_cluster = mma_tile=$(SKEW)/tile.figures
 

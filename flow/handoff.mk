@@ -3,6 +3,7 @@
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
+PORT_CHECK := $(HANDOFF_WORK)/port_timing
 HANDOFF_TILE_RESULTS := build/tile
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_KIT_CORNER_slow := SS
@@ -34,7 +35,10 @@ handoff_cell_liberty = $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_2
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/virus_annotation.txt
+# The manifest is written once both levels' views agree with their routed
+# timing, and each level's fault run has been caught.
+HANDOFF_LIBERTY_CHECKS = $(foreach level,tile cluster,$(PORT_CHECK)/$(level)/verdict.txt $(PORT_CHECK)/$(level)/fault/verdict.txt)
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/virus_annotation.txt $(HANDOFF_LIBERTY_CHECKS)
 	{ echo "Trutnov-MMA hand-off views of mma_tile and mma_cluster, made by make handoff"; \
 	  echo "from commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl constraints flow signoff tools scripts tb || echo ', with uncommitted changes')"; \
 	  echo; \
@@ -44,7 +48,10 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/virus_annotation.txt
 	    echo "$${file#$(HANDOFF)/}  $$(sha256sum $$file | cut -d' ' -f1)  $$(cat $(HANDOFF_SOURCES)/$$(basename $$file))"; \
 	  done; \
 	  echo; \
-	  grep "^pass  virus_annotation" $(HANDOFF_WORK)/virus_annotation.txt; } > $@.part
+	  grep "^pass  virus_annotation" $(HANDOFF_WORK)/virus_annotation.txt; \
+	  echo; \
+	  echo "timing views against the routed timing at the ports (make check-handoff-liberty), and the fault runs:"; \
+	  cat $(HANDOFF_LIBERTY_CHECKS); } > $@.part
 	mv $@.part $@
 	cat $@
 
@@ -81,13 +88,15 @@ $(HANDOFF)/cluster/mma_cluster.v: $(CLUSTER)/final.v
 	cp $< $@
 	$(call handoff_source,$@,$< (routed netlist without fill and tap cells; the tiles as mma_tile))
 
-# Timing views: the tile's come from the flow. The cluster's are written
-# like them, one session a corner, from the functional constraints without
-# the driving cell.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tile/mma_tile_$(corner).lib): $(HANDOFF)/tile/mma_tile_%.lib: $(HANDOFF_TILE_RESULTS)/mma_tile_%.lib
+# Timing views: the tile's are its sign-off views. The cluster's are
+# written like them, one session a corner, with a gate's inputs that carry
+# one signal timed one at a time, from the functional constraints without
+# the driving cell, and with the tile read as its sign-off view.
+HANDOFF_TILE_VIEWS := $(HANDOFF_TILE_RESULTS)/views
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tile/mma_tile_$(corner).lib): $(HANDOFF)/tile/mma_tile_%.lib: $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib
 	mkdir -p $(@D)
 	cp $< $@
-	$(call handoff_source,$@,$< (flow/tile/timing_view.tcl, $* corner))
+	$(call handoff_source,$@,$< (flow/tile/timing_view.tcl at the $* corner with tied inputs timed one at a time))
 
 $(HANDOFF_WORK)/cluster_views.sdc: $(CLUSTER_SDC)
 	mkdir -p $(@D)
@@ -95,13 +104,15 @@ $(HANDOFF_WORK)/cluster_views.sdc: $(CLUSTER_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cluster/mma_cluster_$(corner).lib): $(HANDOFF)/cluster/mma_cluster_%.lib: \
-    $(CLUSTER)/final.odb $(HANDOFF_TILE_RESULTS)/mma_tile_%.lib $(HANDOFF_WORK)/cluster_views.sdc flow/handoff/cluster_view.tcl
+    $(CLUSTER)/final.odb $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib $(HANDOFF_WORK)/cluster_views.sdc flow/handoff/cluster_view.tcl \
+    tools/timing_view_stage.tcl
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(CLUSTER) VIEW_CORNER=$* TILE_VIEW=$(HANDOFF_TILE_RESULTS)/mma_tile_$*.lib \
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(CLUSTER) VIEW_CORNER=$* TILE_VIEW=$(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib \
 	  VIEW_SPEF=$(CLUSTER)/mma_cluster.spef VIEW_SDC=$(HANDOFF_WORK)/cluster_views.sdc VIEW_FILE=$@ \
-	  $(call layout,flow/handoff/cluster_view.tcl,$(HANDOFF_WORK)/mma_cluster_$*.lib.log)
+	  $(call layout_view,flow/handoff/cluster_view.tcl,$(HANDOFF_WORK)/mma_cluster_$*.lib.log)
 	$(call handoff_source,$@,flow/handoff/cluster_view.tcl on $(CLUSTER)/final.odb and mma_cluster.spef \
-	  at the $* corner with $(HANDOFF_TILE_RESULTS)/mma_tile_$*.lib and $(CLUSTER_SDC) without set_driving_cell)
+	  at the $* corner with tied inputs timed one at a time and with $(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib \
+	  and $(CLUSTER_SDC) without set_driving_cell)
 
 # Parasitics: the kit has one set of extraction rules, so every corner's
 # file is the flow's one extraction of the final layout.
@@ -210,46 +221,87 @@ check-handoff-activity-fault: $(HANDOFF)/cluster/mma_cluster_virus.saif scripts/
 	! $(call saif_annotation,mma_tb/bench,$(HANDOFF_WORK)/virus_annotation_fault.txt)
 	grep "^FAIL  virus_annotation  0 pins annotated" $(HANDOFF_WORK)/virus_annotation_fault.txt
 
-# The cluster's timing views against the routed cluster at its ports, one
-# session a corner for each; the fault run moves one setup arc of a copy of
-# the slow view by 20 ps and must be caught there.
-PORT_CHECK := $(HANDOFF_WORK)/port_timing
-PORT_LAYOUT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF)
+# Each level's timing views against its routed layout at its ports, one
+# session a corner for each, every arc within 5 ps or 3%. The cluster is
+# timed with the tile's sign-off views in it. A fault run moves one setup
+# arc of a copy of each level's slow view by 20 ps and must be caught
+# there.
+PORT_CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PORT_LAYOUT_LEF_cluster = $(PORT_CELL_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_LEF)
+PORT_LAYOUT_LEF_tile = $(PORT_CELL_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+PORT_DERATE_SDC_cluster = $(CLUSTER_SDC)
+PORT_DERATE_SDC_tile = constraints/tile.sdc
+PORT_FAULT_PIN_cluster = src0_valid
+PORT_FAULT_PIN_tile = dsp_valid
 
-# $(call port_timing,RUN,LEF,LIBERTY,NETLIST,TOP,SPEF,TABLE)
-port_timing = PORT_RUN=$(1) PORT_LEF="$(2)" PORT_LIBERTY="$(3)" PORT_NETLIST="$(4)" PORT_TOP=$(5) PORT_SPEF=$(6) \
-  PORT_DERATE_SDC=$(CLUSTER_SDC) PORT_TABLE=$(7) openroad -no_splash -no_init -threads $(THREADS) -exit scripts/port_timing.tcl \
-  > $(7).log 2>&1 || { tail -n 20 $(7).log; false; }
+# $(call port_timing,LEVEL,RUN,LEF,LIBERTY,NETLIST,TOP,SPEF,TABLE)
+port_timing = { PORT_LEVEL=$(1) PORT_RUN=$(2) PORT_LEF="$(3)" PORT_LIBERTY="$(4)" PORT_NETLIST="$(5)" PORT_TOP=$(6) PORT_SPEF=$(7) \
+  PORT_DERATE_SDC=$(PORT_DERATE_SDC_$(1)) PORT_TABLE=$(8).part openroad -no_splash -no_init -threads $(THREADS) -exit scripts/port_timing.tcl \
+  > $(8).log 2>&1 && mv $(8).part $(8); } || { tail -n 20 $(8).log; false; }
 
-$(PORT_CHECK)/wrapper.v: $(CLUSTER)/final.v scripts/view_wrapper.py
+# the tables and wrappers stay for the next comparison
+.SECONDARY: $(foreach level,tile cluster,$(PORT_CHECK)/$(level)/wrapper.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PORT_CHECK)/$(level)/layout_$(corner).tsv $(PORT_CHECK)/$(level)/view_$(corner).tsv))
+
+$(PORT_CHECK)/cluster/wrapper.v: $(CLUSTER)/final.v scripts/view_wrapper.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/view_wrapper.py $< mma_cluster $@
 
-$(PORT_CHECK)/layout_%.tsv: $(CLUSTER)/final.odb $(HANDOFF_TILE_RESULTS)/mma_tile_%.lib scripts/port_timing.tcl
+$(PORT_CHECK)/tile/wrapper.v: $(HANDOFF_TILE_RESULTS)/final.v scripts/view_wrapper.py
 	mkdir -p $(@D)
-	$(call port_timing,layout,$(PORT_LAYOUT_LEF),$(call handoff_cell_liberty,$(HANDOFF_KIT_CORNER_$*)) \
-	  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(HANDOFF_TILE_RESULTS)/mma_tile_$*.lib,$(CLUSTER)/final.v,mma_cluster,$(CLUSTER)/mma_cluster.spef,$@)
+	$(PYTHON) scripts/view_wrapper.py $< mma_tile $@
 
-$(PORT_CHECK)/view_%.tsv: $(HANDOFF)/cluster/mma_cluster_%.lib $(HANDOFF)/cluster/mma_cluster.lef $(PORT_CHECK)/wrapper.v scripts/port_timing.tcl
-	$(call port_timing,view,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/cluster/mma_cluster.lef,$<,$(PORT_CHECK)/wrapper.v,mma_cluster_view,,$@)
+$(PORT_CHECK)/cluster/layout_%.tsv: $(CLUSTER)/final.odb $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib scripts/port_timing.tcl
+	mkdir -p $(@D)
+	$(call port_timing,cluster,layout,$(PORT_LAYOUT_LEF_cluster),$(call handoff_cell_liberty,$(HANDOFF_KIT_CORNER_$*)) \
+	  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib,$(CLUSTER)/final.v,mma_cluster,$(CLUSTER)/mma_cluster.spef,$@)
 
-check-handoff-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(PORT_CHECK)/layout_$(corner).tsv $(PORT_CHECK)/view_$(corner).tsv)
-	@failed=0; \
+$(PORT_CHECK)/tile/layout_%.tsv: $(HANDOFF_TILE_RESULTS)/final.odb $(HANDOFF_TILE_RESULTS)/mma_tile.spef scripts/port_timing.tcl
+	mkdir -p $(@D)
+	$(call port_timing,tile,layout,$(PORT_LAYOUT_LEF_tile),$(call handoff_cell_liberty,$(HANDOFF_KIT_CORNER_$*)) \
+	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib,$(HANDOFF_TILE_RESULTS)/final.v,mma_tile,$(HANDOFF_TILE_RESULTS)/mma_tile.spef,$@)
+
+# $(call port_view,LEVEL,LIBERTY,TABLE): the view in its wrapper
+port_view = $(call port_timing,$(1),view,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(1)/mma_$(1).lef,$(2),$(PORT_CHECK)/$(1)/wrapper.v,mma_$(1)_view,,$(3))
+
+$(PORT_CHECK)/cluster/view_%.tsv: $(HANDOFF)/cluster/mma_cluster_%.lib $(HANDOFF)/cluster/mma_cluster.lef $(PORT_CHECK)/cluster/wrapper.v scripts/port_timing.tcl
+	$(call port_view,cluster,$<,$@)
+
+$(PORT_CHECK)/tile/view_%.tsv: $(HANDOFF)/tile/mma_tile_%.lib $(HANDOFF)/tile/mma_tile.lef $(PORT_CHECK)/tile/wrapper.v scripts/port_timing.tcl
+	$(call port_view,tile,$<,$@)
+
+# one verdict a level, written only when every corner passes
+$(PORT_CHECK)/%/verdict.txt: $(foreach corner,$(HANDOFF_CORNERS),$(PORT_CHECK)/%/layout_$(corner).tsv $(PORT_CHECK)/%/view_$(corner).tsv) \
+    scripts/compare_port_timing.py
+	@rm -f $@; failed=0; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) scripts/compare_port_timing.py cluster_liberty_$$corner $(PORT_CHECK)/layout_$$corner.tsv $(PORT_CHECK)/view_$$corner.tsv \
-	    > $(PORT_CHECK)/compare_$$corner.txt || failed=1; \
-	  grep -E "^(FAIL|note|pass)  cluster_liberty_$${corner}(_worst_[a-z]*)?  " $(PORT_CHECK)/compare_$$corner.txt; \
-	  echo "failed arcs at $$corner: $$(grep -c "^FAIL  cluster_liberty_$${corner}_" $(PORT_CHECK)/compare_$$corner.txt || true)"; \
+	  $(PYTHON) scripts/compare_port_timing.py $*_liberty_$$corner $(PORT_CHECK)/$*/layout_$$corner.tsv $(PORT_CHECK)/$*/view_$$corner.tsv \
+	    > $(PORT_CHECK)/$*/compare_$$corner.txt || failed=1; \
+	  grep -E "^(FAIL|note|pass)  $*_liberty_$${corner}(_worst_[a-z]*)?  " $(PORT_CHECK)/$*/compare_$$corner.txt; \
+	  echo "failed arcs at $$corner: $$(grep -c "^FAIL  $*_liberty_$${corner}_" $(PORT_CHECK)/$*/compare_$$corner.txt || true)"; \
 	done; \
-	exit $$failed
+	test $$failed -eq 0; \
+	grep -h -E "^pass  $*_liberty_[a-z]*  " $(foreach corner,$(HANDOFF_CORNERS),$(PORT_CHECK)/$*/compare_$(corner).txt) > $@
 
-check-handoff-liberty-fault: $(PORT_CHECK)/layout_slow.tsv $(HANDOFF)/cluster/mma_cluster_slow.lib $(HANDOFF)/cluster/mma_cluster.lef \
-    $(PORT_CHECK)/wrapper.v tests/cases/shift_liberty_arc.py
-	mkdir -p $(PORT_CHECK)/fault
-	$(PYTHON) tests/cases/shift_liberty_arc.py $(HANDOFF)/cluster/mma_cluster_slow.lib src0_valid setup_rising rise_constraint 20 \
-	  $(PORT_CHECK)/fault/mma_cluster_slow.lib
-	$(call port_timing,view,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/cluster/mma_cluster.lef,$(PORT_CHECK)/fault/mma_cluster_slow.lib,$(PORT_CHECK)/wrapper.v,mma_cluster_view,,$(PORT_CHECK)/fault/view_slow.tsv)
-	! $(PYTHON) scripts/compare_port_timing.py cluster_liberty_fault $(PORT_CHECK)/layout_slow.tsv $(PORT_CHECK)/fault/view_slow.tsv \
-	  > $(PORT_CHECK)/fault/compare.txt
-	grep "^FAIL  cluster_liberty_fault_src0_valid_setup_rise " $(PORT_CHECK)/fault/compare.txt
+# The fault run: one setup arc of a copy of the slow view moved by 20 ps;
+# its comparison must fail at that arc.
+$(PORT_CHECK)/tile/fault/verdict.txt: $(HANDOFF)/tile/mma_tile_slow.lib $(HANDOFF)/tile/mma_tile.lef
+$(PORT_CHECK)/cluster/fault/verdict.txt: $(HANDOFF)/cluster/mma_cluster_slow.lib $(HANDOFF)/cluster/mma_cluster.lef
+$(PORT_CHECK)/%/fault/verdict.txt: $(PORT_CHECK)/%/layout_slow.tsv $(PORT_CHECK)/%/wrapper.v tests/cases/shift_liberty_arc.py \
+    scripts/compare_port_timing.py
+	rm -f $@
+	mkdir -p $(@D)
+	$(PYTHON) tests/cases/shift_liberty_arc.py $(HANDOFF)/$*/mma_$*_slow.lib $(PORT_FAULT_PIN_$*) setup_rising rise_constraint 20 \
+	  $(@D)/mma_$*_slow.lib
+	$(call port_view,$*,$(@D)/mma_$*_slow.lib,$(@D)/view_slow.tsv)
+	! $(PYTHON) scripts/compare_port_timing.py $*_liberty_fault $(PORT_CHECK)/$*/layout_slow.tsv $(@D)/view_slow.tsv > $(@D)/compare.txt
+	grep "^FAIL  $*_liberty_fault_$(PORT_FAULT_PIN_$*)_setup_rise " $(@D)/compare.txt > $@
+
+.PHONY: check-handoff-liberty check-handoff-liberty-tile check-handoff-liberty-cluster \
+  check-handoff-liberty-fault check-handoff-liberty-tile-fault check-handoff-liberty-cluster-fault
+check-handoff-liberty: check-handoff-liberty-tile check-handoff-liberty-cluster
+check-handoff-liberty-fault: check-handoff-liberty-tile-fault check-handoff-liberty-cluster-fault
+check-handoff-liberty-tile check-handoff-liberty-cluster: check-handoff-liberty-%: $(PORT_CHECK)/%/verdict.txt
+	cat $<
+check-handoff-liberty-tile-fault check-handoff-liberty-cluster-fault: check-handoff-liberty-%-fault: $(PORT_CHECK)/%/fault/verdict.txt
+	cat $<

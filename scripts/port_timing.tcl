@@ -1,12 +1,18 @@
-# The cluster's timing at its ports, for one corner, either on the routed
+# A block's timing at its ports, for one corner, either on the routed
 # netlist with its parasitics or on the timing view in a wrapper. Both runs
 # get the same constraints: the clocks at their ports, no uncertainty, zero
-# port delays, the view's output load and the functional constraints' own
-# derates, so that any difference between them is the view's own.
+# port delays, the view's output load and the block's own derates, so that
+# any difference between them is the view's own. PORT_LEVEL names the
+# block: the cluster, timed in functional mode as its views are written,
+# or the tile, whose views are written with the test inputs free.
 suppress_message STA 1212
 set run $::env(PORT_RUN)
 if {$run ni {layout view}} {
   error "port timing: no run $run"
+}
+set level $::env(PORT_LEVEL)
+if {$level ni {cluster tile}} {
+  error "port timing: no level $level"
 }
 
 foreach lef $::env(PORT_LEF) {
@@ -23,25 +29,46 @@ if {$run eq "layout"} {
   read_spef $::env(PORT_SPEF)
 }
 
-# clocks
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name clk_ctl -period 2000 -waveform {0 1000} [get_ports clk_ctl]
-set_propagated_clock [all_clocks]
+if {$level eq "cluster"} {
+  # clocks
+  create_clock -name clk -period 1000 [get_ports clk]
+  create_clock -name clk_ctl -period 2000 -waveform {0 1000} [get_ports clk_ctl]
+  set_propagated_clock [all_clocks]
 
-# functional mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+  # functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 
-# ports by interface
-set core_inputs [get_ports -filter "direction == input" {src* out*}]
-set core_outputs [get_ports -filter "direction == output" {src* out*}]
-set control_inputs [get_ports -filter "direction == input" ctl_*]
-set control_outputs [get_ports -filter "direction == output" ctl_*]
-set_input_delay 0 -clock clk $core_inputs
-set_output_delay 0 -clock clk $core_outputs
-set_input_delay 0 -clock clk_ctl $control_inputs
-set_output_delay 0 -clock clk_ctl $control_outputs
-set_load 10 [all_outputs]
+  # ports by interface
+  set core_inputs [get_ports -filter "direction == input" {src* out*}]
+  set core_outputs [get_ports -filter "direction == output" {src* out*}]
+  set control_inputs [get_ports -filter "direction == input" ctl_*]
+  set control_outputs [get_ports -filter "direction == output" ctl_*]
+  set_input_delay 0 -clock clk $core_inputs
+  set_output_delay 0 -clock clk $core_outputs
+  set_input_delay 0 -clock clk_ctl $control_inputs
+  set_output_delay 0 -clock clk_ctl $control_outputs
+  set_load 10 [all_outputs]
+  set inputs [concat $core_inputs $control_inputs]
+  set outputs [concat $core_outputs $control_outputs]
+} else {
+  # one clock; scan_en and test_mode are free, as when the views are written
+  create_clock -name clk -period 1000 [get_ports clk]
+  set_propagated_clock [all_clocks]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+  set_input_delay 0 -clock clk $inputs
+  set_output_delay 0 -clock clk $outputs
+  set_load 2 $outputs
+}
+if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+  error "port timing: no inputs or no outputs of $level"
+}
 
 # derates
 # The view carries the on-chip variation in its setup and hold arcs, where
@@ -105,7 +132,7 @@ proc port_line {port check edge} {
 set table [open $::env(PORT_TABLE) w]
 puts $table "port\tcheck\tedge\tslack_ps\tarc_ps"
 set lines 0
-foreach port [concat $core_inputs $control_inputs] {
+foreach port $inputs {
   foreach check {setup hold} {
     foreach edge {rise fall} {
       puts $table [port_line $port $check $edge]
@@ -113,7 +140,7 @@ foreach port [concat $core_inputs $control_inputs] {
     }
   }
 }
-foreach port [concat $core_outputs $control_outputs] {
+foreach port $outputs {
   foreach check {max min} {
     foreach edge {rise fall} {
       puts $table [port_line $port $check $edge]

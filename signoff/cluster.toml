@@ -93,4 +93,7 @@ to_ns = "virus_end_ns"
 name = "mma_tile"
 lef = "build/tile/mma_tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/mma_tile_slow.lib", typical = "build/tile/mma_tile_typical.lib", fast = "build/tile/mma_tile_fast.lib" }
+# the tile's sign-off views, whose timer times a gate's inputs that carry
+# one signal one at a time; the layout views, which the cluster's synthesis
+# and layout read, are those of release 1.0
+lib = { slow = "build/tile/views/mma_tile_slow.lib", typical = "build/tile/views/mma_tile_typical.lib", fast = "build/tile/views/mma_tile_fast.lib" }

@@ -14,4 +14,4 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $results/mma_tile.spef
 
-write_timing_model -corner $corner -library_name mma_tile_$corner $results/mma_tile_$corner.lib
+write_timing_model -corner $corner -library_name mma_tile_$corner $::env(VIEW_FILE)
