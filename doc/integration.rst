@@ -244,10 +244,19 @@ Virus power and drop
 
 The virus load is the ``+test=virus`` run of the cluster testbench (seed
 4), which keeps every tile streaming with every multiplier input toggling.
-Sign-off computes the power from its activity at the typical corner and
-charges each SRAM its Liberty power plus the specification's 6 mW for a
-256x128 SRAM and 3 mW for a smaller one, because the models carry no
-power. The power and the drop are therefore estimates.
+Sign-off computes the power from the activity of the virus window (5,559
+to 6,359 ns of the run) at the typical corner (TT, 0.70 V), in the
+functional mode. It charges each SRAM the internal power that its Liberty
+view gives for that activity, about 5.5 mW for each 128x64 and 64x64
+register file and 3.1 to 3.4 mW for each 256x128 SRAM, and adds the
+specification's figure on top: 6 mW for a 256x128 SRAM and 3 mW for a
+smaller one. The SRAMs therefore count for more than the specification's
+figures alone: 52.5 mW of the tile's 79.06 mW are its six SRAMs (28.5 mW
+from their Liberty views and 24 mW from the specification), where the
+specification's figures alone give 24 mW. In the cluster the SRAMs count
+488.9 mW of 736.4 mW, against 216 mW at the specification's figures alone.
+The drop is thus taken at a higher load than the specification's figures
+give, which is on the safe side. The power and the drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +264,15 @@ power. The power and the drop are therefore estimates.
    * - figure
      - value
      - run
-   * - cluster power under the virus load
+   * - cluster power under the virus load (TT, 0.70 V)
      - 736.4 mW (estimate): 632.5 mW in the eight tiles, 68.6 mW in the
-       reorder SRAMs and 35.3 mW in the spine's cells
+       reorder SRAMs (44.6 mW from their Liberty views, 24 mW from the
+       specification) and 35.3 mW in the spine's cells
      - sign-off ddeff27
-   * - tile power under its own virus load
-     - 79.06 mW (estimate), 52.5 mW of it in its SRAMs
+   * - tile power under its own virus load (TT, 0.70 V)
+     - 79.06 mW (estimate): 52.5 mW in its six SRAMs (28.5 mW from their
+       Liberty views, 24 mW from the specification) and 26.5 mW in its
+       cells
      - sign-off ddeff27
    * - current a net at 0.70 V
      - 1.05 A, 23.4 mA a bump
@@ -800,7 +812,8 @@ typical-only models, and are estimates.
        parasitics; on the final layout the release run found +4.8 ps of
        setup at SS and +8.8 ps of hold at FF, *release run*)
    * - power and drop at both levels
-     - the SRAMs' Liberty power plus the specification's figure for each
+     - the SRAMs' Liberty internal power plus the specification's figure for
+       each, at TT and 0.70 V (*Virus power and drop*)
    * - the cluster's drop
      - each tile taken as one node through its abstract's supply pins
    * - the march test on the netlist
@@ -822,11 +835,10 @@ Hand-off views
      - ``make tile-lef``
      - ``make handoff`` (``build/handoff/cluster/mma_cluster.lef``)
    * - Liberty, slow, typical and fast corners
-     - ``make tile-views``
-     - ``make handoff``, one timer run a corner; ``make
-       check-handoff-liberty`` compares it with the routed cluster and
-       fails at the control port's write strobes, where the view is up to
-       16.4 ps pessimistic (README, *Release 1.0*)
+     - ``make tile-views`` (the sign-off views, ``build/tile/views/``) and
+       ``make handoff``
+     - ``make handoff``, one timer run a corner, with the tile's sign-off
+       views inside
    * - Verilog netlist
      - ``make tile-final``
      - ``make cluster-final`` (``build/cluster/final.v``)
@@ -847,5 +859,27 @@ Hand-off views
      - ``make handoff`` (``cluster_power.toml`` and ``bumps.csv``)
 
 ``make handoff`` builds every view above into ``build/handoff/`` with a
-``MANIFEST.txt`` that names each file's source, commit and checksum. It ran
-on the release build of ``296d880``.
+``MANIFEST.txt`` that names each file's source, commit and checksum. It
+writes the manifest only once ``make check-handoff-liberty`` has passed and
+each level's fault run has been caught (``make
+check-handoff-liberty-fault``).
+
+Each level's Liberty views are written from its final database and
+parasitics, one timer session a corner, from the functional constraints
+without the driving cell, with the inputs of a gate that carry one signal
+timed one at a time as OpenROAD times them. ``make check-handoff-liberty``
+times each level at its ports twice in OpenROAD for each corner, once as
+the routed netlist with its parasitics and once as the view in a wrapper,
+with the same clocks, zero port delays, the view's output load and the
+level's derates, and fails where a port's setup, hold or delay slack
+differs by more than 5 ps or 3% of the arc. The cluster is timed in
+functional mode with the tile's sign-off views inside it; the tile with its
+test inputs free, as its views are written. Its fault run moves one setup
+arc of a copy of each slow view by 20 ps and must fail there.
+
+The tile's layout views (``build/tile/mma_tile_*.lib``) are those of
+release 1.0. The cluster's synthesis and layout read them, so that the
+cluster's database stays that of release 1.0; they time a gate's inputs
+that carry one signal as switching together, which put the views up to
+6.4 ps (tile) and 16.4 ps (cluster) off the routed timing at the slow
+corner. They are not handed off.

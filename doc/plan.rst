@@ -279,8 +279,10 @@ Memories
 
 The cluster has 56 macros. Their Liberty views are typical only, so timing
 carries a 10% derate on them and every figure that rests on them is an
-estimate. The models carry no power, so the IR analysis charges each SRAM
-the figure above whatever its access rate.
+estimate. Sign-off's power check charges each SRAM the internal power that
+its Liberty view gives for its activity, and adds the figure above on top
+of it whatever its access rate, so the SRAMs count for more than the
+specification's figures alone (*Cluster power grid*, *Virus load*).
 
 Budgets
 =======
@@ -329,6 +331,28 @@ share and gives the early analysis.
 Placed timing at the slow corner, with scan flip-flops, clock gates, 5% OCV
 and the uncertainties in, must be within 5% of the period before the first
 full sign-off pass.
+
+Releases after 1.0
+==================
+
+Release 1.0 stays buildable and signed off, and later releases are built on
+top of it.
+
+Release 1.0.1 corrects the timing views of both levels and changes no
+layout. Each level's Liberty view, at the slow, typical and fast corners,
+must agree with the routed layout's timing at its ports within 5 ps or 3%
+of the arc, on every arc. The tile has two sets of views:
+
+- the layout views, written as for release 1.0, which the cluster's
+  synthesis and layout read, so that the cluster's database is that of
+  release 1.0 to the byte;
+- the sign-off views, written with the same script but with the timer
+  timing a gate's inputs that carry one signal one at a time, as OpenROAD
+  does; the cluster's sign-off, its own checks, its timing views and the
+  hand-off read these.
+
+The cluster's hand-off views are written the same way as the tile's
+sign-off views.
 
 Parts
 =====
