@@ -7,7 +7,11 @@ again for its hazards at mode changes, resets and shared resources (C1 to
 C5). The protocol models added three cases (M1 to M3), which are described
 step by step in *Protocol models*. A review of the implementation before
 release added I1 to I8; the release run is that of release 1.0
-(commit ``296d880``, ``runs/release-1.0.rst``). Runs named ``+test=NAME`` are those of
+(commit ``296d880``, ``runs/release-1.0.rst``). The plan for the releases
+after 1.0 was reviewed for its hazards (E1 to E4): E1 concerns release
+1.0.1 and stands below with V1 and V2, which the comparison of the timing
+views with the routed timing found; E2 to E4 concern release 1.1, which is
+not built yet. Runs named ``+test=NAME`` are those of
 the cluster testbench (*Verification*), and the other names are runs of
 ``make model``.
 
@@ -272,3 +276,39 @@ the cluster testbench (*Verification*), and the other names are runs of
        the cluster's figures against them.
      - release run: the cluster's record check passed, 29 of 29 items,
        in a whole run
+   * - V1
+     - The cluster's Liberty view is up to 8.9 ps (setup) and 16.4 ps
+       (hold) off the routed cluster's timing at the control port's write
+       strobes, on 8, 8 and 4 of 3,944 arcs at the slow, typical and fast
+       corners, against 5 ps or 3%.
+     - medium
+     - The view's timer timed the inputs of one gate that carry one signal
+       (``A2`` and ``A3`` of an ``AO32x1``) as switching together, OpenROAD
+       one at a time. Every view is now written with them timed one at a
+       time (run record *Timing views of release 1.0.1*).
+     - ``make check-handoff-liberty``: 3,944 of 3,944 arcs within the
+       tolerance at each corner, worst 1.22 ps
+   * - V2
+     - The tile's Liberty views, with which the cluster's sign-off times
+       every tile copy, were never compared with the routed tile; at the
+       slow corner two hold arcs of ``cfg_req_valid`` were 6.4 and 5.0 ps
+       off, for the same cause.
+     - medium
+     - The same fix; ``make check-handoff-liberty`` compares the tile's
+       views too, every arc at three corners, and ``make handoff`` and CI
+       run it with a fault run.
+     - ``make check-handoff-liberty``: 1,328 of 1,328 arcs within the
+       tolerance at each corner, worst 0.41 ps; the fault run fails at its
+       shifted arc
+   * - E1
+     - A corrected tile timing view is an input of the cluster's synthesis
+       and of every cluster layout stage, which are redone when an input's
+       content changes, so correcting it would rebuild the signed-off 1.0
+       cluster.
+     - high
+     - The tile keeps its layout views as in 1.0, which the cluster's
+       synthesis and layout read, beside sign-off views with the fix, which
+       the cluster's sign-off, skew check and hand-off read.
+     - release run of 1.0.1: from an empty build folder, the layout views
+       and both levels' final DEFs and netlists came out with 1.0's
+       checksums, and the cluster's sign-off ran on the sign-off views

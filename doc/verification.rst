@@ -558,6 +558,15 @@ to fail on a planted fault.
        and shift, one corner a session
      - a 100 fF load on one register output inside ``u_tile_5`` fails setup
        there
+   * - ``make check-handoff-liberty``
+     - times each level at its ports in OpenROAD, once as the routed
+       netlist with its parasitics and once as its Liberty view in a
+       wrapper, at the slow, typical and fast corners, and fails where any
+       port's setup, hold or delay slack differs by more than 5 ps or 3% of
+       the arc, or where one run has a path that the other lacks
+     - one setup arc of a copy of each level's slow view moved by 20 ps
+       (``make check-handoff-liberty-fault``): the comparison fails at that
+       arc (``dsp_valid`` in the tile, ``src0_valid`` in the cluster)
 
 The shift simulations use empty shells for the memories, since no chain
 passes through one and their read data reach only inputs that
@@ -567,4 +576,8 @@ write of one word fired on the shifted patterns. The shift is a
 zero-delay simulation on a netlist with its clock tree, so a race between
 clock branches could in principle pass or fail it for the wrong reason.
 The flat timing counts the port budgets from the spine's own registers, as
-sign-off does with each tile as a black box.
+sign-off does with each tile as a black box. It runs in the router's
+timer, which by default times a gate's inputs that carry one signal as
+switching together; a scratch run with them timed one at a time, as
+OpenROAD and the Liberty views time them, gave the same worst slacks (run
+record *Timing views of release 1.0.1*, *Flat timing*).

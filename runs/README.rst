@@ -215,3 +215,31 @@ netlists that the repository does not hold in that form.
      - 0
      - 6,347 / 10,629
      - release-1.0
+   * - timing views against the routed timing at the ports, both levels,
+       three corners, on the 1.0 layouts; a timing-only cluster sign-off on
+       the tile's sign-off views
+     - both
+     - b9aca6e
+     - views and their comparison: tile 1,328 and cluster 3,944 arcs a
+       corner within 5 ps or 3% (before the fix 2 and 8 / 8 / 4 failed)
+     - +26.7 / +10.5
+     - 0
+     - +8.8 / +10.5
+     - 0
+     - 0
+     - 6,347 / 10,629
+     - views-1.0.1
+   * - release 1.0.1, make signoff from a clean clone with the release
+       bars, then make handoff on the same build
+     - both
+     - ef7be02
+     - sign-off with the release bars: SIGNOFF PASS at both levels (29
+       and 30 passed), all 19 steps of make signoff passed, the 1.0
+       layouts' checksums, both Liberty checks passed
+     - +26.7 / +10.5
+     - 0
+     - +8.8 / +10.5
+     - 0
+     - 0
+     - 6,347 / 10,629
+     - release-1.0.1
