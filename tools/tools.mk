@@ -6,6 +6,11 @@ THREADS ?= 8
 # $(call synthesize,TOP,SDC,FOLDER): netlist, stages for the equivalence check, reports
 synthesize = NUM_CORES=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 || { tail -n 20 $(3)/synth.log; false; }
 
+# $(call synthesize_in,SOURCES,TOP,SDC,FOLDER): the same script on the RTL of
+# another source tree (SOURCES holds rtl/), such as a patched copy
+synthesize_in = NUM_CORES=$(THREADS) env -C $(1) gatesyn $(abspath tools/synth.tcl) $(2) $(abspath $(3)) $(abspath $(4)) \
+  > $(abspath $(4))/synth.log 2>&1 || { tail -n 20 $(abspath $(4))/synth.log; false; }
+
 # $(call layout,SCRIPT,LOG): one stage of the layout flow
 layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
 
@@ -13,6 +18,10 @@ layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail 
 # the inputs of a gate that carry one signal timed one at a time, as
 # sign-off times them (timing_view_stage.tcl)
 layout_view = STAGE_SCRIPT=$(1) laypnr -threads $(THREADS) -no_splash -exit tools/timing_view_stage.tcl > $(2) 2>&1 || { tail -n 30 $(2); false; }
+
+# $(call layout_netlist_update,SCRIPT,LOG): a stage of a functional ECO, whose
+# script calls apply_netlist (netlist_update_stage.tcl)
+layout_netlist_update = STAGE_SCRIPT=$(1) laypnr -threads $(THREADS) -no_splash -exit tools/netlist_update_stage.tcl > $(2) 2>&1 || { tail -n 30 $(2); false; }
 
 # $(call layout_checked,SCRIPT,LOG,RECORD): the same, ending in failure on
 # anything dropped or guessed, such as a constraint that matches nothing
