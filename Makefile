@@ -284,3 +284,7 @@ early-cluster: $(CLUSTER)/synth.v $(TILE)/mma_tile.lef $(foreach corner,slow typ
 
 model:
 	$(MAKE) -C model/murphi
+
+# release 1.1, built on the 1.0 databases above
+-include flow/march_diagnosis.mk
+-include flow/march_diagnosis_tests.mk
