@@ -34,12 +34,12 @@ RTL := $(wildcard rtl/*.sv)
 # Three lanes run side by side, so that the mutation checks fit the time:
 # the cluster's function checks, the tile's with the simulations, and the
 # layout steps. Only the layout lane writes content stamps.
-CI_LANE_CLUSTER := function-cluster
+CI_LANE_CLUSTER := function-cluster function-cluster_march_diagnosis
 CI_LANE_TILE := function-tile check-latency check-latency-fault \
   check-tile-regs-rewrite check-tile-regs-rewrite-fault check-virus-rates check-virus-rates-fault \
-  check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault
+  check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault check-md-bist-rtl check-md-bist-rtl-fault
 CI_LANE_LAYOUT := tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
-  check-tile-slvt check-slvt-fault check-handoff-liberty-tile check-handoff-liberty-tile-fault
+  check-tile-slvt check-slvt-fault check-handoff-liberty-tile check-handoff-liberty-tile-fault function-tile_march_diagnosis
 CI_STEPS := $(CI_LANE_CLUSTER) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 ci:
@@ -59,12 +59,15 @@ ci:
 	test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# and the project's own checks; no failure stops the others.
+# and the project's own checks; no failure stops the others. Release 1.0
+# comes first, then the release 1.1 ECO on its databases.
 SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency check-tile-regs-rewrite check-virus-rates \
   check-tile-xprop check-cluster-xprop check-tile-slvt check-cluster-slvt check-cluster-channels \
   check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing \
-  check-bist-netlist check-bist-netlist-fault
-.PHONY: signoff signoff-tile signoff-cluster run-steps
+  check-bist-netlist check-bist-netlist-fault \
+  md-tile-views md-cluster-gds signoff-tile_march_diagnosis signoff-cluster_march_diagnosis \
+  check-md-bist-rtl check-md-bist-rtl-fault check-md-bist-netlist check-md-bist-netlist-fault md-checks
+.PHONY: signoff signoff-tile signoff-cluster signoff-tile_march_diagnosis signoff-cluster_march_diagnosis run-steps
 signoff:
 	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)"
 
@@ -72,7 +75,7 @@ signoff:
 # command's parallel jobs apart from the layout's thread count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-signoff-tile signoff-cluster: signoff-%:
+signoff-tile signoff-cluster signoff-tile_march_diagnosis signoff-cluster_march_diagnosis: signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$*
 
 run-steps:
@@ -226,10 +229,15 @@ check-tile-layout-faults: $(TILE)/$(TILE_CHECKED).odb $(call content,scripts/che
 	for key in $(TILE_FAULTS); do grep -q "^FAIL  $$key " $(TILE)/faulty.txt || { echo "the check missed $$key"; exit 1; }; done
 	grep "^FAIL" $(TILE)/faulty.txt
 
-# The sign-off command's function checks on the sources, at both levels.
+# The sign-off command's function checks on the sources, at both levels,
+# and the lock, design and bench checks on the patched sources of 1.1.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function-tile function-cluster: function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$*
+
+.PHONY: function-tile_march_diagnosis function-cluster_march_diagnosis
+function-tile_march_diagnosis function-cluster_march_diagnosis: function-%: md-sources
+	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$*
 
 # The staging write of tile_regs was rewritten with constant selects after
 # RTL freeze. Each form, synthesized, is proved equal to the other's RTL; the
@@ -288,3 +296,4 @@ model:
 # release 1.1, built on the 1.0 databases above
 -include flow/march_diagnosis.mk
 -include flow/march_diagnosis_tests.mk
+-include flow/march_diagnosis_checks.mk

@@ -329,7 +329,7 @@ Tile window
      - read
      - 1
      - bit 0 ``IDLE``, bit 1 ``BIST_RUNNING``, bit 2 ``BIST_DONE``,
-       bit 3 ``BIST_FAILED``
+       bit 3 ``BIST_FAILED``; from release 1.1, bits 9:4 ``SRAM_FAILED``
    * - ``0x2008``
      - ``SLICES``
      - read, write
@@ -405,6 +405,39 @@ each of the tile's six SRAMs. It ends within 4,096 cycles, and then sets
 the next test starts. The test leaves every SRAM word zero, so the weights
 must be written again afterwards.
 
+Release 1.1 adds a failure bit for each SRAM. A bit is set in the cycle
+in which its SRAM's read word differs from the expected one, and it stays
+set until the next test starts or ``rst_n`` resets the tile. In 1.1
+``BIST_FAILED`` is the OR of the six bits. SRAM 0 of a pair holds the low
+half of the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit
+     - SRAM
+     - instance in the tile
+   * - 4
+     - weight SRAM 0
+     - ``u_weights.g_half[0].u_sram``
+   * - 5
+     - weight SRAM 1
+     - ``u_weights.g_half[1].u_sram``
+   * - 6
+     - queue SRAM 0
+     - ``u_queue.u_low``
+   * - 7
+     - queue SRAM 1
+     - ``u_queue.u_high``
+   * - 8
+     - accumulator SRAM 0
+     - ``u_accumulate.u_low``
+   * - 9
+     - accumulator SRAM 1
+     - ``u_accumulate.u_high``
+
+In release 1.0 bits 9:4 read as zero.
+
 Cluster registers
 ~~~~~~~~~~~~~~~~~
 
@@ -427,13 +460,23 @@ Cluster registers
      - read, write
      - 0
      - write bit 0 as 1 to start the reorder buffers' march test; reads
-       bit 0 ``RUNNING``, bit 1 ``DONE``, bit 2 ``FAILED``
+       bit 0 ``RUNNING``, bit 1 ``DONE``, bit 2 ``FAILED``; from release
+       1.1, bits 10:3 ``SRAM_FAILED``
 
 Any other address of the cluster window gives DECERR. A start of the
 reorder march test is refused with SLVERR unless every tile is quiet,
 every reorder slot of every port is free and the test is not already
 running. The test covers the eight reorder
-SRAMs, ends within 1,024 cycles and leaves them zero. An error bit is set in
+SRAMs, ends within 1,024 cycles and leaves them zero. ``FAILED`` is loaded
+when the test finishes, together with ``DONE``.
+
+In release 1.1, bit ``3 + 2p + h`` of ``RBIST`` is the failure bit of the
+reorder SRAM of port ``p`` that holds half ``h`` of the result word (half
+0, the low half, is ``g_port[p].u_reorder.u_low``, half 1 is ``u_high``).
+The eight bits are loaded with ``FAILED`` when the test finishes, so they
+change only when ``DONE`` is set, and ``FAILED`` is their OR. They are
+cleared when the next test starts and by ``rst_n``. In release 1.0 bits
+10:3 read as zero. An error bit is set in
 the cycle after the faulty beat is granted, so an error and a clearing write
 that meet in one cycle leave the bit set.
 

@@ -20,6 +20,11 @@ $(MD)/src.sums: $(call content,$(MD_SOURCES) $(MD_PATCHES))
 	if cmp -s $(MD)/src.sums.new $@; then rm -rf $(MD)/src.new $(MD)/src.sums.new; touch $@; \
 	else rm -rf $(MD_SRC); mv $(MD)/src.new $(MD_SRC); mv $(MD)/src.sums.new $@; fi
 
+# the RTL's part of the list, which synthesis reads
+$(MD)/rtl.sums: $(MD)/src.sums
+	grep -E '  \./rtl/' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+
 .PHONY: md-sources md-tile-synth md-cluster-synth
 md-sources: $(MD)/src.sums
 
@@ -29,12 +34,12 @@ MD_TILE := $(MD)/tile
 MD_CLUSTER := $(MD)/cluster
 
 md-tile-synth: $(MD_TILE)/synth.v
-$(MD_TILE)/synth.v: $(call content,$(MD)/src.sums $(TILE_SDC) tools/synth.tcl)
+$(MD_TILE)/synth.v: $(call content,$(MD)/rtl.sums $(TILE_SDC) tools/synth.tcl)
 	mkdir -p $(MD_TILE)
 	$(TILE_ENV) $(call synthesize_in,$(MD_SRC),mma_tile,$(TILE_SDC),$(MD_TILE))
 
 md-cluster-synth: $(MD_CLUSTER)/synth.v
-$(MD_CLUSTER)/synth.v: $(call content,$(MD)/src.sums $(CLUSTER_SDC) tools/synth.tcl $(TILE_LEF) $(TILE_SLOW_LIB))
+$(MD_CLUSTER)/synth.v: $(call content,$(MD)/rtl.sums $(CLUSTER_SDC) tools/synth.tcl $(TILE_LEF) $(TILE_SLOW_LIB))
 	mkdir -p $(MD_CLUSTER)
 	$(CLUSTER_SYNTH_ENV) HARD_BLOCK_LEFS=$(abspath $(TILE_LEF)) HARD_BLOCK_LIBS=$(abspath $(TILE_SLOW_LIB)) \
 	  $(call synthesize_in,$(MD_SRC),mma_cluster,$(CLUSTER_SDC),$(MD_CLUSTER))

@@ -3,7 +3,8 @@
 // Wrappers in place of the memory models for the march test on the
 // netlists. Each holds the unchanged model, renamed <macro>_model, and
 // follows march C- at the macro's pins. One instance, named by +bist_fault,
-// can return a stuck bit.
+// can return a stuck bit, and a test can plant and remove more while it
+// runs.
 
 package bist_record;
 
@@ -35,6 +36,15 @@ package bist_record;
   int    fault_bit = 5;
   int    fault_value = 1;
   int    faults_planted;
+
+  // faults planted while the test runs, one word and bit for each memory
+  bit    stuck [MEMORIES];
+  int    stuck_word [MEMORIES];
+  int    stuck_bit [MEMORIES];
+  bit    stuck_value [MEMORIES];
+
+  // marches started again, so that each monitor begins every word again
+  int    restarts;
 
   // the instance path below the cluster, without escapes
   function automatic string local_name(string path);
@@ -94,6 +104,40 @@ package bist_record;
       first_error[id] = text;
   endfunction
 
+  function automatic int find(string local_path);
+    for (int id = 0; id < enrolled; id++)
+      if (name[id] == local_path)
+        return id;
+    return -1;
+  endfunction
+
+  function automatic void plant(int id, int word, int bit_index, bit value);
+    stuck[id] = 1'b1;
+    stuck_word[id] = word;
+    stuck_bit[id] = bit_index;
+    stuck_value[id] = value;
+  endfunction
+
+  function automatic void remove_faults();
+    for (int id = 0; id < MEMORIES; id++)
+      stuck[id] = 1'b0;
+  endfunction
+
+  // Only between marches, with no access in flight.
+  function automatic void restart();
+    restarts++;
+    for (int id = 0; id < enrolled; id++) begin
+      complete_words[id] = 0;
+      reads[id] = 0;
+      writes[id] = 0;
+      wrong_reads[id] = 0;
+      order_errors[id] = 0;
+      unknown_pins[id] = 0;
+      first_error[id] = "";
+      first_wrong_read[id] = "";
+    end
+  endfunction
+
 endpackage
 
 // One memory's pins against march C-: each word must see exactly the ten
@@ -123,9 +167,15 @@ module bist_march_monitor #(
   bit          read_pending;
   bit          read_expect_ones;
   int          read_word;
+  int          restarts_seen;
 
   always @(posedge clk) begin
     read_pending <= 1'b0;
+    if (restarts_seen != restarts) begin
+      restarts_seen = restarts;
+      foreach (step[word])
+        step[word] = 0;
+    end
     if (observing) begin
       if (read === 1'b1 || write === 1'b1) begin
         if (reads[id] + writes[id] == 0)
@@ -229,6 +279,8 @@ module fakeram_256x128 (
     rd_out = model_rdata;
     if (faulty && read_address == 8'(bist_record::fault_word))
       rd_out[bist_record::fault_bit] = 1'(bist_record::fault_value);
+    if (bist_record::stuck[id] && read_address == 8'(bist_record::stuck_word[id]))
+      rd_out[bist_record::stuck_bit[id]] = bist_record::stuck_value[id];
   end
 
   // one port: an unknown write enable leaves the kind of access unknown
@@ -294,6 +346,8 @@ module fakeregfile_128x64 (
     rdata_out = model_rdata;
     if (faulty && read_address == 7'(bist_record::fault_word))
       rdata_out[bist_record::fault_bit] = 1'(bist_record::fault_value);
+    if (bist_record::stuck[id] && read_address == 7'(bist_record::stuck_word[id]))
+      rdata_out[bist_record::stuck_bit[id]] = bist_record::stuck_value[id];
   end
 
   // both ports run on one clock in the design
@@ -358,6 +412,8 @@ module fakeregfile_64x64 (
     rdata_out = model_rdata;
     if (faulty && read_address == 6'(bist_record::fault_word))
       rdata_out[bist_record::fault_bit] = 1'(bist_record::fault_value);
+    if (bist_record::stuck[id] && read_address == 6'(bist_record::stuck_word[id]))
+      rdata_out[bist_record::stuck_bit[id]] = bist_record::stuck_value[id];
   end
 
   // both ports run on one clock in the design
