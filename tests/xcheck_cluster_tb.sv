@@ -162,11 +162,15 @@ module xcheck_cluster_tb;
     read(20'h02004);
     write(20'h02000, 32'd0);
     read(20'h80000);
+    // RBIST on request, for the failure bits of release 1.1
+    if ($test$plusargs("read_rbist"))
+      read(20'h80004);
   end
 
   initial begin
     int unknown_at_start;
     int cycle;
+    int accesses;
 
     // The check means something only if the outputs start unknown.
     #0.25;
@@ -233,11 +237,12 @@ module xcheck_cluster_tb;
         failures++;
       end
     end
-    if (responses == 3) begin
-      $display("pass  cluster_xprop_responses  all 3 control accesses answered");
+    accesses = $test$plusargs("read_rbist") ? 4 : 3;
+    if (responses == accesses) begin
+      $display("pass  cluster_xprop_responses  all %0d control accesses answered", accesses);
     end
     else begin
-      $display("FAIL  cluster_xprop_responses  %0d of 3 control accesses answered", responses);
+      $display("FAIL  cluster_xprop_responses  %0d of %0d control accesses answered", responses, accesses);
       failures++;
     end
     if (failures > 0)
