@@ -10,8 +10,8 @@ release added I1 to I8; the release run is that of release 1.0
 (commit ``296d880``, ``runs/release-1.0.rst``). The plan for the releases
 after 1.0 was reviewed for its hazards (E1 to E4): E1 concerns release
 1.0.1 and stands below with V1 and V2, which the comparison of the timing
-views with the routed timing found; E2 to E4 concern release 1.1, which is
-not built yet. Runs named ``+test=NAME`` are those of
+views with the routed timing found; E2 to E4 concern release 1.1 and
+stand at the end. Runs named ``+test=NAME`` are those of
 the cluster testbench (*Verification*), and the other names are runs of
 ``make model``.
 
@@ -312,3 +312,37 @@ the cluster testbench (*Verification*), and the other names are runs of
      - release run of 1.0.1: from an empty build folder, the layout views
        and both levels' final DEFs and netlists came out with 1.0's
        checksums, and the cluster's sign-off ran on the sign-off views
+   * - E2
+     - The cluster's ``FAILED`` is loaded when the reorder test finishes, so
+       live per-SRAM bits would break "``FAILED`` is the OR of the bits": a
+       stuck bit in port 1's high reorder SRAM is seen about 138 cycles
+       after the start and ``DONE`` comes at about 392, so a read at cycle
+       200 would show the bit set and ``FAILED`` clear.
+     - medium
+     - The eight bits are loaded with ``FAILED`` at the finish, and
+       ``FAILED`` is their OR; the tile's bits stay live, as
+       ``BIST_FAILED`` is.
+     - ``make check-md-bist-rtl`` and ``check-md-bist-netlist``: ``RBIST``
+       reads exactly ``RUNNING`` after the first wrong word and the bit
+       with ``FAILED`` at ``DONE``; the fault run that shows the bits live
+       fails at all eight reorder SRAMs
+   * - E3
+     - The sign-off bench has its twelve runs and may not reach inside the
+       design, so a planted SRAM fault cannot be one of its runs, and a
+       clean march passes with all fourteen bits tied to zero.
+     - medium
+     - The project's own test plants the fault behind each SRAM of the
+       patched RTL and of the ECO netlists; the bench's march runs check
+       every bit clear.
+     - ``make check-md-bist-rtl`` and ``check-md-bist-netlist``, each seen
+       to fail with a bit tied to zero (``-fault`` targets)
+   * - E4
+     - A bit written as ``bit <= bit | mismatch`` and cleared only by reset
+       passes a test that plants its fault from reset and runs one march,
+       and a part would then report a failed SRAM after every later clean
+       march.
+     - medium
+     - The fault is removed after the first ``DONE``, and a second march
+       must end with every bit and the OR bits clear.
+     - ``make check-md-bist-rtl`` and ``check-md-bist-netlist``; the fault
+       run with a bit that the start leaves set fails at that SRAM

@@ -354,6 +354,67 @@ of the arc, on every arc. The tile has two sets of views:
 The cluster's hand-off views are written the same way as the tile's
 sign-off views.
 
+Release 1.1 adds a sticky failure bit for each SRAM to the march test, as a
+functional ECO on the final 1.0 databases of both levels (``STATUS`` bits
+9:4 of the tile, ``RBIST`` bits 10:3 of the cluster, see the interface
+specification). The RTL and bench changes are patches to a copy of the
+sources, so that ``make`` still builds release 1.0. The patched RTL is
+synthesized with the 1.0 synthesis script. The ECO stage of each level then
+works on the final 1.0 database:
+
+- the changed endpoints are found by what their fan-in cones reach in the
+  patched synthesis against the 1.0 synthesis, a register that is new or
+  reads other registers, SRAMs or ports;
+- those cones alone are copied from the patched synthesis into the final
+  1.0 netlist, and the database is changed to it, so that logic that the
+  patch leaves alone keeps its cells even where synthesis built it
+  differently;
+- gates that drive nothing any more are removed, new flops join the scan
+  chain of the nearest flop on the same clock leaf, just ahead of it, and
+  new cells are legalized with every standing cell locked;
+- only the changed nets are routed again, and one round of repair buffers
+  and sizes only new cells and nets, with standing cells and nets held;
+- fill goes back under its own names where it still fits.
+
+The tile is changed once. The cluster's ECO times the tiles with the new
+tile's timing views, and the tile's abstract is that of 1.0, since the ECO
+moves no pin or strap.
+
+Each sign-off configuration names the ECO's target netlist, the final 1.0
+netlist with the copied cones, as its synthesized netlist. The equivalence
+check then compares the routed ECO with the netlist that it was given, and
+the RTL check compares it with the patched RTL. Against the patched
+synthesis itself the equivalence check left the next state of 44 product
+registers of the tile's multipliers undecided, because synthesis had built
+those multipliers differently from 1.0 although their function is the
+same.
+
+The ECO's own targets are goals in the sign-off configurations: no standing
+cell moved, and cells added within twice the difference between the cell
+counts of the patched and the 1.0 synthesis of the level. The synthesizer
+restructures the whole block when any part of it changes, so the difference
+measures how far synthesis moved rather than the size of the patch, and the
+patched tile even comes out smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 1.0 synthesis
+     - patched synthesis
+     - difference
+     - cells added, at most
+   * - tile
+     - 35,219
+     - 34,672
+     - 547
+     - 1,094
+   * - cluster spine
+     - 40,486
+     - 40,802
+     - 316
+     - 632
+
 Parts
 =====
 

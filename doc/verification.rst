@@ -581,3 +581,56 @@ timer, which by default times a gate's inputs that carry one signal as
 switching together; a scratch run with them timed one at a time, as
 OpenROAD and the Liberty views time them, gave the same worst slacks (run
 record *Timing views of release 1.0.1*, *Flat timing*).
+
+Release 1.1
+-----------
+
+Release 1.1 is checked on the patched RTL and bench (``eco/march_diagnosis``)
+and on the ECO's netlists and layouts. The bench's ``+test=bist`` and
+``+test=march`` runs read every new failure bit clear after each clean
+march, and the bench keeps its twelve runs. A planted fault cannot be a run
+of the bench, which may not reach inside the design, so the project's own
+test ``tests/march_diagnosis_tb.sv`` plants it through the memory models of
+``tests/bist_sram_models.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - planted fault
+   * - ``make check-md-bist-rtl``
+     - on the patched RTL: a clean march reads every bit clear, then eight
+       rounds plant one stuck bit in each of the 56 SRAMs in turn (one SRAM
+       of each tile and one reorder SRAM a round); each SRAM must be
+       reported by its own bit and ``BIST_FAILED`` or ``FAILED`` alone, the
+       tile's bit already while the march runs, the reorder bits only from
+       ``DONE`` on (``RBIST`` reads exactly ``RUNNING`` after the first
+       wrong word); a second march with the fault removed must end with
+       every bit clear, and so must the core reset after a march with
+       faults
+     - one tile bit and one reorder bit tied to zero, a tile bit that the
+       start leaves set, the reorder bits shown before ``DONE``, and tile
+       bits kept through the reset (``make check-md-bist-rtl-fault``): each
+       fails at its SRAM
+   * - ``make check-md-bist-netlist``
+     - the same through the control port on the ECO's routed netlists, the
+       cluster's with the tile's in each copy, in six runs
+     - the D input of ``u_bist.sram_failed[3]`` tied low in the tile
+       netlist (``make check-md-bist-netlist-fault``): tile 3's queue SRAM
+       1 alone fails
+   * - ``make md-checks``
+     - the netlist checks above on the ECO: scan shift through every chain
+       with the new lengths, the four-state check on the patched RTL with
+       ``STATUS`` and ``RBIST`` read after reset, flat timing across both
+       ECO levels, skew, SLVT and the channels between tiles
+     - the 1.0 fault runs of the scan checks on the ECO netlists, and the
+       new registers' reset taken out of a copy of the patched RTL for the
+       four-state check
+
+Weaknesses: one stuck bit per SRAM and march is planted, with no coupling
+faults. Only the core reset alone is tested to clear the bits, not that the
+control reset alone leaves them. The reset of ``u_reorder_bist.failed`` in
+the spine cannot be seen at the ports, since each start clears it and
+``RBIST`` shows only the bits loaded at the finish, so the four-state check
+covers the reset of those loaded bits alone.

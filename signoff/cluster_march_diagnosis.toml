@@ -3,7 +3,9 @@ design = "designs/cluster_march_diagnosis.json"
 related_clocks = [["clk", "clk_ctl"]]
 
 [files]
-synth = "build/march_diagnosis/cluster/synth.v"
+# the netlist that the ECO takes the 1.0 database to: the final 1.0 netlist
+# with the changed registers' cones from the patched RTL's synthesis
+synth = "build/march_diagnosis/cluster/target.v"
 def = "build/march_diagnosis/cluster/final.def"
 gds = "build/march_diagnosis/cluster/final.gds"
 

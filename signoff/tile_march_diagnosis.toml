@@ -2,7 +2,9 @@ include = ["signoff/tile.limits.toml", "signoff/tile_march_diagnosis_frozen.toml
 design = "designs/tile_march_diagnosis.json"
 
 [files]
-synth = "build/march_diagnosis/tile/synth.v"
+# the netlist that the ECO takes the 1.0 database to: the final 1.0 netlist
+# with the changed registers' cones from the patched RTL's synthesis
+synth = "build/march_diagnosis/tile/target.v"
 def = "build/march_diagnosis/tile/final.def"
 gds = "build/march_diagnosis/tile/final.gds"
 
