@@ -59,17 +59,34 @@ ci:
 	test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# and the project's own checks; no failure stops the others. Release 1.0
-# comes first, then the release 1.1 ECO on its databases.
-SIGNOFF_STEPS := tile-views cluster-gds signoff-tile signoff-cluster check-latency check-tile-regs-rewrite check-virus-rates \
+# and the project's own checks; no failure stops the others. The layouts of
+# release 1.0 and the release 1.1 ECO on them are built first; then the
+# sign-off of each release runs in a lane of its own, side by side, each
+# with SIGNOFF_JOBS jobs.
+SIGNOFF_BUILD := tile-views cluster-gds md-tile-views md-cluster-gds
+SIGNOFF_LANE_1_0 := signoff-tile signoff-cluster check-latency check-tile-regs-rewrite check-virus-rates \
   check-tile-xprop check-cluster-xprop check-tile-slvt check-cluster-slvt check-cluster-channels \
   check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing \
-  check-bist-netlist check-bist-netlist-fault \
-  md-tile-views md-cluster-gds signoff-tile_march_diagnosis signoff-cluster_march_diagnosis \
+  check-bist-netlist check-bist-netlist-fault
+SIGNOFF_LANE_1_1 := signoff-tile_march_diagnosis signoff-cluster_march_diagnosis \
   check-md-bist-rtl check-md-bist-rtl-fault check-md-bist-netlist check-md-bist-netlist-fault md-checks
+SIGNOFF_LOGS := build/signoff-lanes
 .PHONY: signoff signoff-tile signoff-cluster signoff-tile_march_diagnosis signoff-cluster_march_diagnosis run-steps
 signoff:
-	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)"
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_BUILD)" 2>&1 | tee $(SIGNOFF_LOGS)/build.log || true; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_1_0)" > $(SIGNOFF_LOGS)/release-1.0.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_1_1)" > $(SIGNOFF_LOGS)/release-1.1.log 2>&1 & second=$$!; \
+	wait $$first || true; wait $$second || true; \
+	passed=0; failed=0; \
+	for lane in build release-1.0 release-1.1; do \
+	  echo "signoff: lane $$lane"; test $$lane = build || cat $(SIGNOFF_LOGS)/$$lane.log; \
+	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_LOGS)/$$lane.log | tail -n 1); \
+	  [[ "$$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]] || { echo "signoff: lane $$lane ended without its counts"; failed=$$((failed + 1)); continue; }; \
+	  passed=$$((passed + $${BASH_REMATCH[1]})); failed=$$((failed + $${BASH_REMATCH[2]})); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # SIGNOFF_FLAGS=--release for a release; SIGNOFF_JOBS sets the sign-off
 # command's parallel jobs apart from the layout's thread count.

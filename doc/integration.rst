@@ -792,6 +792,86 @@ fault run failed exactly the planted memory each time (*release run*). On it, si
 passed the bench's ``+test=bist`` run on the routed netlist. The memories
 are the behavioural models of ``rtl/macros``.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds a failure bit for each SRAM. Its ports, pins, SRAMs,
+register addresses and timing budgets are those of 1.0, and so are the
+outline, the abstracts and the supply grid. The procedure above stays, and
+step 4 reads the new bits as well:
+
+- a tile's ``STATUS`` bits 9:4 are live and sticky; the first bit set names
+  the SRAM whose read word first differed, and ``BIST_FAILED`` is their OR;
+- ``RBIST`` bits 10:3 are loaded with ``FAILED`` when the reorder test
+  finishes, so they read as zero until ``DONE`` is set, and ``FAILED`` is
+  their OR;
+- every bit is cleared by the next start of its test and by the reset of
+  its domain, so a part that passes a later march reads all bits clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - SRAM instance
+     - lower left corner, um
+   * - ``STATUS`` 4 of tile ``t``
+     - ``u_tile_t.u_weights.g_half[0].u_sram.u_macro``
+     - (0.27, 23.16) in the tile
+   * - ``STATUS`` 5
+     - ``u_tile_t.u_weights.g_half[1].u_sram.u_macro``
+     - (154.92, 23.18) in the tile
+   * - ``STATUS`` 6
+     - ``u_tile_t.u_queue.u_low.u_macro``
+     - (37.00, 73.56) in the tile
+   * - ``STATUS`` 7
+     - ``u_tile_t.u_queue.u_high.u_macro``
+     - (37.00, 39.96) in the tile
+   * - ``STATUS`` 8
+     - ``u_tile_t.u_accumulate.u_low.u_macro``
+     - (49.34, 6.29) in the tile
+   * - ``STATUS`` 9
+     - ``u_tile_t.u_accumulate.u_high.u_macro``
+     - (142.58, 6.29) in the tile
+   * - ``RBIST`` 3, 4
+     - ``g_port[0].u_reorder.u_low.u_macro``, ``u_high``
+     - (609.41, 125.28), (593.28, 125.28)
+   * - ``RBIST`` 5, 6
+     - ``g_port[1].u_reorder.u_low.u_macro``, ``u_high``
+     - (641.66, 125.28), (625.54, 125.28)
+   * - ``RBIST`` 7, 8
+     - ``g_port[2].u_reorder.u_low.u_macro``, ``u_high``
+     - (673.92, 125.28), (657.79, 125.28)
+   * - ``RBIST`` 9, 10
+     - ``g_port[3].u_reorder.u_low.u_macro``, ``u_high``
+     - (706.18, 125.28), (690.05, 125.28)
+
+The tile's corners are those of its own layout; tiles 4 to 7 are mirrored
+about the x axis in the cluster. The new flip-flops joined the scan chains,
+which changes their lengths and, for some, whether ``scan_out`` gives the
+data shifted in or its complement (``make md-checks`` on the ECO netlists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops each in 1.1
+     - data at ``scan_out`` in 1.1
+   * - 0, 2, ..., 14 (a tile's chain 0)
+     - 4,766
+     - as shifted in
+   * - 1, 3, ..., 15 (a tile's chain 1)
+     - 4,767
+     - the complement
+   * - 16, 17, 18, 19
+     - 4,193, 4,192, 4,201, 4,201
+     - the complement, as shifted in, the complement, the complement
+   * - 20
+     - 102
+     - as shifted in
+
+At 100 MHz the longest chain, 4,767 flip-flops, takes 47.67 us to load one
+pattern.
+
 Estimates
 ---------
 
