@@ -33,7 +33,8 @@ RTL := $(wildcard rtl/*.sv)
 # Continuous integration: every step runs, and the run fails if any failed.
 # Three lanes run side by side, so that the mutation checks fit the time:
 # the cluster's function checks, the tile's with the simulations, and the
-# layout steps. Only the layout lane writes content stamps.
+# layout steps. The patched sources of release 1.1 are made once ahead of
+# the lanes; after that only the layout lane writes content stamps.
 CI_LANE_CLUSTER := function-cluster function-cluster_march_diagnosis
 CI_LANE_TILE := function-tile check-latency check-latency-fault \
   check-tile-regs-rewrite check-tile-regs-rewrite-fault check-virus-rates check-virus-rates-fault \
@@ -44,6 +45,7 @@ CI_STEPS := $(CI_LANE_CLUSTER) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log; \
+	$(MAKE) --no-print-directory md-sources > $(CI_LOGS)/sources.log 2>&1 || cat $(CI_LOGS)/sources.log; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_CLUSTER)" SIGNOFF_JOBS=5 > $(CI_LOGS)/cluster.log 2>&1 & cluster=$$!; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_TILE)" SIGNOFF_JOBS=4 > $(CI_LOGS)/tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_LAYOUT)" > $(CI_LOGS)/layout.log 2>&1 & layout=$$!; \
