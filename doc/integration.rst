@@ -872,6 +872,12 @@ data shifted in or its complement (``make md-checks`` on the ECO netlists):
 At 100 MHz the longest chain, 4,767 flip-flops, takes 47.67 us to load one
 pattern.
 
+``make handoff-1.1`` writes the views of release 1.1 into
+``build/handoff-1.1``, file for file as those of 1.0, from the ECO's
+layouts, the patched bench's virus run and the 1.1 sign-off runs. The tile's
+abstract and the bump map are those of 1.0, since the ECO moves no pin or
+strap.
+
 Estimates
 ---------
 

@@ -1,10 +1,31 @@
 # hand-off views of the tile and the cluster, with MANIFEST.txt listing each
 # file, where it came from and its checksum
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+# The folders and sources of release 1.0 are the defaults. A later release
+# gives its own (make handoff-1.1).
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 PORT_CHECK := $(HANDOFF_WORK)/port_timing
-HANDOFF_TILE_RESULTS := build/tile
+HANDOFF_TITLE ?= Trutnov-MMA hand-off views of mma_tile and mma_cluster, made by make handoff
+HANDOFF_SOURCE_FOLDERS ?= rtl constraints flow signoff tools scripts tb
+
+# layouts and their views
+HANDOFF_TILE_RESULTS ?= build/tile
+HANDOFF_TILE_VIEWS ?= $(HANDOFF_TILE_RESULTS)/views
+HANDOFF_TILE_LEF ?= $(HANDOFF_TILE_RESULTS)/mma_tile.lef
+HANDOFF_TILE_LEF_NOTE ?=
+HANDOFF_CLUSTER_RESULTS ?= $(CLUSTER)
+HANDOFF_GRID_RESULTS ?= $(HANDOFF_CLUSTER_RESULTS)
+
+# sign-off configurations, for the modes' constraints
+HANDOFF_TILE_CONFIG ?= signoff/tile.toml
+HANDOFF_CLUSTER_CONFIG ?= signoff/cluster.toml
+
+# the bench and SRAM models of the virus run
+HANDOFF_DESIGN ?= designs/cluster.json
+HANDOFF_MACRO_MODELS ?= rtl/macros
+HANDOFF_BENCH_SOURCES ?= $(wildcard rtl/macros/*.sv model/*.sv tb/*)
+
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_KIT_CORNER_slow := SS
 HANDOFF_KIT_CORNER_typical := TT
@@ -39,8 +60,8 @@ handoff: $(HANDOFF)/MANIFEST.txt
 # timing, and each level's fault run has been caught.
 HANDOFF_LIBERTY_CHECKS = $(foreach level,tile cluster,$(PORT_CHECK)/$(level)/verdict.txt $(PORT_CHECK)/$(level)/fault/verdict.txt)
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/virus_annotation.txt $(HANDOFF_LIBERTY_CHECKS)
-	{ echo "Trutnov-MMA hand-off views of mma_tile and mma_cluster, made by make handoff"; \
-	  echo "from commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl constraints flow signoff tools scripts tb || echo ', with uncommitted changes')"; \
+	{ echo "$(HANDOFF_TITLE)"; \
+	  echo "from commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- $(HANDOFF_SOURCE_FOLDERS) || echo ', with uncommitted changes')"; \
 	  echo; \
 	  echo "file  sha256  source"; \
 	  for file in $(HANDOFF_FILES); do \
@@ -62,28 +83,28 @@ $(HANDOFF)/tile/mma_tile.gds: $(HANDOFF_TILE_RESULTS)/final.gds
 	cp $< $@
 	$(call handoff_source,$@,$< (the routed tile merged with the layouts of its cells and SRAMs))
 
-$(HANDOFF)/tile/mma_tile.lef: $(HANDOFF_TILE_RESULTS)/mma_tile.lef
+$(HANDOFF)/tile/mma_tile.lef: $(HANDOFF_TILE_LEF)
 	mkdir -p $(@D)
 	cp $< $@
-	$(call handoff_source,$@,$< (flow/tile/abstract.tcl))
+	$(call handoff_source,$@,$< (flow/tile/abstract.tcl$(HANDOFF_TILE_LEF_NOTE)))
 
 $(HANDOFF)/tile/mma_tile.v: $(HANDOFF_TILE_RESULTS)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_source,$@,$< (routed netlist without fill and tap cells))
 
-$(HANDOFF)/cluster/mma_cluster.gds: $(CLUSTER)/final.gds
+$(HANDOFF)/cluster/mma_cluster.gds: $(HANDOFF_CLUSTER_RESULTS)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_source,$@,$< (the routed cluster merged with the layouts of its cells and SRAMs and of the tile))
 
-$(HANDOFF)/cluster/mma_cluster.lef: $(CLUSTER)/final.odb flow/handoff/cluster_abstract.tcl flow/cluster/bumps.tcl
+$(HANDOFF)/cluster/mma_cluster.lef: $(HANDOFF_CLUSTER_RESULTS)/final.odb flow/handoff/cluster_abstract.tcl flow/cluster/bumps.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/cluster RESULTS_DIR=$(CLUSTER) ABSTRACT_FILE=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/cluster RESULTS_DIR=$(HANDOFF_CLUSTER_RESULTS) ABSTRACT_FILE=$@ \
 	  $(call layout,flow/handoff/cluster_abstract.tcl,$(HANDOFF_WORK)/cluster_abstract.log)
-	$(call handoff_source,$@,flow/handoff/cluster_abstract.tcl on $(CLUSTER)/final.odb (supply pins: the M9 straps under each bump pad))
+	$(call handoff_source,$@,flow/handoff/cluster_abstract.tcl on $(HANDOFF_CLUSTER_RESULTS)/final.odb (supply pins: the M9 straps under each bump pad))
 
-$(HANDOFF)/cluster/mma_cluster.v: $(CLUSTER)/final.v
+$(HANDOFF)/cluster/mma_cluster.v: $(HANDOFF_CLUSTER_RESULTS)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_source,$@,$< (routed netlist without fill and tap cells; the tiles as mma_tile))
@@ -92,7 +113,6 @@ $(HANDOFF)/cluster/mma_cluster.v: $(CLUSTER)/final.v
 # written like them, one session a corner, with a gate's inputs that carry
 # one signal timed one at a time, from the functional constraints without
 # the driving cell, and with the tile read as its sign-off view.
-HANDOFF_TILE_VIEWS := $(HANDOFF_TILE_RESULTS)/views
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tile/mma_tile_$(corner).lib): $(HANDOFF)/tile/mma_tile_%.lib: $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib
 	mkdir -p $(@D)
 	cp $< $@
@@ -104,13 +124,13 @@ $(HANDOFF_WORK)/cluster_views.sdc: $(CLUSTER_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cluster/mma_cluster_$(corner).lib): $(HANDOFF)/cluster/mma_cluster_%.lib: \
-    $(CLUSTER)/final.odb $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib $(HANDOFF_WORK)/cluster_views.sdc flow/handoff/cluster_view.tcl \
+    $(HANDOFF_CLUSTER_RESULTS)/final.odb $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib $(HANDOFF_WORK)/cluster_views.sdc flow/handoff/cluster_view.tcl \
     tools/timing_view_stage.tcl
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(CLUSTER) VIEW_CORNER=$* TILE_VIEW=$(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib \
-	  VIEW_SPEF=$(CLUSTER)/mma_cluster.spef VIEW_SDC=$(HANDOFF_WORK)/cluster_views.sdc VIEW_FILE=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(HANDOFF_CLUSTER_RESULTS) VIEW_CORNER=$* TILE_VIEW=$(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib \
+	  VIEW_SPEF=$(HANDOFF_CLUSTER_RESULTS)/mma_cluster.spef VIEW_SDC=$(HANDOFF_WORK)/cluster_views.sdc VIEW_FILE=$@ \
 	  $(call layout_view,flow/handoff/cluster_view.tcl,$(HANDOFF_WORK)/mma_cluster_$*.lib.log)
-	$(call handoff_source,$@,flow/handoff/cluster_view.tcl on $(CLUSTER)/final.odb and mma_cluster.spef \
+	$(call handoff_source,$@,flow/handoff/cluster_view.tcl on $(HANDOFF_CLUSTER_RESULTS)/final.odb and mma_cluster.spef \
 	  at the $* corner with tied inputs timed one at a time and with $(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib \
 	  and $(CLUSTER_SDC) without set_driving_cell)
 
@@ -121,23 +141,23 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tile/mma_tile_$(corner).spef): $(
 	cp $< $@
 	$(call handoff_source,$@,$< (flow/tile/final.tcl: one extraction serves every corner))
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cluster/mma_cluster_$(corner).spef): $(CLUSTER)/final.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cluster/mma_cluster_$(corner).spef): $(HANDOFF_CLUSTER_RESULTS)/final.odb
 	mkdir -p $(@D)
-	cp $(CLUSTER)/mma_cluster.spef $@
-	$(call handoff_source,$@,$(CLUSTER)/mma_cluster.spef (flow/cluster/final.tcl: one extraction serves every corner))
+	cp $(HANDOFF_CLUSTER_RESULTS)/mma_cluster.spef $@
+	$(call handoff_source,$@,$(HANDOFF_CLUSTER_RESULTS)/mma_cluster.spef (flow/cluster/final.tcl: one extraction serves every corner))
 
 # constraints of each mode, as sign-off reads them
 
-$(HANDOFF)/tile/mma_tile_func.sdc $(HANDOFF)/tile/mma_tile_shift.sdc &: signoff/tile.toml constraints/tile.sdc flow/handoff/mode_sdc.py
+$(HANDOFF)/tile/mma_tile_func.sdc $(HANDOFF)/tile/mma_tile_shift.sdc &: $(HANDOFF_TILE_CONFIG) constraints/tile.sdc flow/handoff/mode_sdc.py
 	mkdir -p $(@D)
-	$(PYTHON) flow/handoff/mode_sdc.py signoff/tile.toml $(HANDOFF)/tile/mma_tile
-	for mode in func shift; do $(call handoff_source,$(HANDOFF)/tile/mma_tile_$$mode.sdc,constraints/tile.sdc in mode $$mode of signoff/tile.toml); done
+	$(PYTHON) flow/handoff/mode_sdc.py $(HANDOFF_TILE_CONFIG) $(HANDOFF)/tile/mma_tile
+	for mode in func shift; do $(call handoff_source,$(HANDOFF)/tile/mma_tile_$$mode.sdc,constraints/tile.sdc in mode $$mode of $(HANDOFF_TILE_CONFIG)); done
 
-$(HANDOFF)/cluster/mma_cluster_func.sdc $(HANDOFF)/cluster/mma_cluster_shift.sdc &: signoff/cluster.toml \
+$(HANDOFF)/cluster/mma_cluster_func.sdc $(HANDOFF)/cluster/mma_cluster_shift.sdc &: $(HANDOFF_CLUSTER_CONFIG) \
     constraints/cluster_func.sdc constraints/cluster_shift.sdc flow/handoff/mode_sdc.py
 	mkdir -p $(@D)
-	$(PYTHON) flow/handoff/mode_sdc.py signoff/cluster.toml $(HANDOFF)/cluster/mma_cluster
-	for mode in func shift; do $(call handoff_source,$(HANDOFF)/cluster/mma_cluster_$$mode.sdc,constraints/cluster_$$mode.sdc in mode $$mode of signoff/cluster.toml); done
+	$(PYTHON) flow/handoff/mode_sdc.py $(HANDOFF_CLUSTER_CONFIG) $(HANDOFF)/cluster/mma_cluster
+	for mode in func shift; do $(call handoff_source,$(HANDOFF)/cluster/mma_cluster_$$mode.sdc,constraints/cluster_$$mode.sdc in mode $$mode of $(HANDOFF_CLUSTER_CONFIG)); done
 
 # bumps and feed points of the cluster's drop analysis
 
@@ -146,10 +166,10 @@ $(HANDOFF)/cluster/cluster_power.toml: $(CLUSTER_POWER)
 	cp $< $@
 	$(call handoff_source,$@,$< (flow/cluster/bumps.tcl: the feed points of each rail))
 
-$(HANDOFF)/cluster/bumps.csv: $(CLUSTER)/final.odb
+$(HANDOFF)/cluster/bumps.csv: $(HANDOFF_GRID_RESULTS)/final.odb
 	mkdir -p $(@D)
-	cp $(CLUSTER)/bumps/bumps.csv $@
-	$(call handoff_source,$@,$(CLUSTER)/bumps/bumps.csv (flow/cluster/bumps.tcl: each bump with its feed points))
+	cp $(HANDOFF_GRID_RESULTS)/bumps/bumps.csv $@
+	$(call handoff_source,$@,$(HANDOFF_GRID_RESULTS)/bumps/bumps.csv (flow/cluster/bumps.tcl: each bump with its feed points))
 
 # power per instance, as the sign-off run's drop analysis charged it
 
@@ -158,10 +178,10 @@ $(HANDOFF)/tile/mma_tile_charged_power.tsv: $(HANDOFF_TILE_RESULTS)/final.def fl
 	$(PYTHON) flow/handoff/charged_power.py tile $(HANDOFF_SIGNOFF_tile) $(HANDOFF_TILE_RESULTS)/final.def $@
 	$(call handoff_source,$@,$(HANDOFF_SIGNOFF_tile)/ir and power of the sign-off run on $(HANDOFF_TILE_RESULTS)/final.def)
 
-$(HANDOFF)/cluster/mma_cluster_charged_power.tsv: $(CLUSTER)/final.def flow/handoff/charged_power.py $(wildcard $(HANDOFF_SIGNOFF_cluster)/report.json)
+$(HANDOFF)/cluster/mma_cluster_charged_power.tsv: $(HANDOFF_CLUSTER_RESULTS)/final.def flow/handoff/charged_power.py $(wildcard $(HANDOFF_SIGNOFF_cluster)/report.json)
 	mkdir -p $(@D)
-	$(PYTHON) flow/handoff/charged_power.py cluster $(HANDOFF_SIGNOFF_cluster) $(CLUSTER)/final.def $@
-	$(call handoff_source,$@,$(HANDOFF_SIGNOFF_cluster)/ir and power of the sign-off run on $(CLUSTER)/final.def)
+	$(PYTHON) flow/handoff/charged_power.py cluster $(HANDOFF_SIGNOFF_cluster) $(HANDOFF_CLUSTER_RESULTS)/final.def $@
+	$(call handoff_source,$@,$(HANDOFF_SIGNOFF_cluster)/ir and power of the sign-off run on $(HANDOFF_CLUSTER_RESULTS)/final.def)
 
 # Virus activity: the bench's virus run on the final netlists, once to its
 # end for the window that it prints, then twice more to record the window,
@@ -170,13 +190,13 @@ $(HANDOFF)/cluster/mma_cluster_charged_power.tsv: $(CLUSTER)/final.def flow/hand
 VIRUS := $(HANDOFF_WORK)/virus
 VIRUS_RUN := +test=virus +seed=4
 
-$(VIRUS)/obj/Vvirus_window: $(HANDOFF_TILE_RESULTS)/final.v $(CLUSTER)/final.v flow/handoff/virus_window.sv scripts/cell_models.py \
-    flow/handoff/bench_files.py designs/cluster.json $(wildcard rtl/macros/*.sv model/*.sv tb/*)
+$(VIRUS)/obj/Vvirus_window: $(HANDOFF_TILE_RESULTS)/final.v $(HANDOFF_CLUSTER_RESULTS)/final.v flow/handoff/virus_window.sv scripts/cell_models.py \
+    flow/handoff/bench_files.py $(HANDOFF_DESIGN) $(HANDOFF_BENCH_SOURCES)
 	rm -rf $(VIRUS)
 	mkdir -p $(VIRUS)
 	$(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(VIRUS)/cells > $(VIRUS)/cells.f
-	{ echo "-f $(VIRUS)/cells.f"; ls rtl/macros/*.sv; echo $(HANDOFF_TILE_RESULTS)/final.v; echo $(CLUSTER)/final.v; \
-	  $(PYTHON) flow/handoff/bench_files.py designs/cluster.json; echo flow/handoff/virus_window.sv; } > $(VIRUS)/files.f
+	{ echo "-f $(VIRUS)/cells.f"; ls $(HANDOFF_MACRO_MODELS)/*.sv; echo $(HANDOFF_TILE_RESULTS)/final.v; echo $(HANDOFF_CLUSTER_RESULTS)/final.v; \
+	  $(PYTHON) flow/handoff/bench_files.py $(HANDOFF_DESIGN); echo flow/handoff/virus_window.sv; } > $(VIRUS)/files.f
 	$(call activity_build,$(VIRUS)/files.f,virus_window,$(VIRUS)/obj,$(VIRUS)/build.log)
 
 $(VIRUS)/bench.log: $(VIRUS)/obj/Vvirus_window
@@ -199,7 +219,7 @@ $(HANDOFF)/cluster/mma_cluster_virus.saif $(HANDOFF)/cluster/mma_cluster_virus.t
 	{ echo "virus window of the bench's run $(VIRUS_RUN) on the final netlists, in the bench's time"; \
 	  echo "scope of the cluster in mma_cluster_virus.saif: mma_tb/dut"; \
 	  grep -E "^(test|FIGURE|BENCH)" $<; } > $(HANDOFF)/cluster/mma_cluster_virus.txt
-	$(call handoff_source,$(HANDOFF)/cluster/mma_cluster_virus.saif,flow/handoff/virus_window.sv and saif_window.py: $(VIRUS_RUN) on $(HANDOFF_TILE_RESULTS)/final.v and $(CLUSTER)/final.v)
+	$(call handoff_source,$(HANDOFF)/cluster/mma_cluster_virus.saif,flow/handoff/virus_window.sv and saif_window.py: $(VIRUS_RUN) on $(HANDOFF_TILE_RESULTS)/final.v and $(HANDOFF_CLUSTER_RESULTS)/final.v)
 	$(call handoff_source,$(HANDOFF)/cluster/mma_cluster_virus.txt,the figures that the bench printed in the same run)
 
 # Every pin of the final netlists must take its activity from the file. The
@@ -207,7 +227,7 @@ $(HANDOFF)/cluster/mma_cluster_virus.saif $(HANDOFF)/cluster/mma_cluster_virus.t
 # $(call saif_annotation,SCOPE,LOG)
 saif_annotation = ANNOTATION_LIBERTY="$(call handoff_cell_liberty,TT) \
     $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
-  ANNOTATION_NETLIST="$(HANDOFF_TILE_RESULTS)/final.v $(CLUSTER)/final.v" ANNOTATION_TOP=mma_cluster \
+  ANNOTATION_NETLIST="$(HANDOFF_TILE_RESULTS)/final.v $(HANDOFF_CLUSTER_RESULTS)/final.v" ANNOTATION_TOP=mma_cluster \
   ANNOTATION_SAIF=$(HANDOFF)/cluster/mma_cluster_virus.saif ANNOTATION_SCOPE=$(1) \
   sta -no_splash -exit scripts/saif_annotation.tcl > $(2) 2>&1
 
@@ -243,7 +263,7 @@ port_timing = { PORT_LEVEL=$(1) PORT_RUN=$(2) PORT_LEF="$(3)" PORT_LIBERTY="$(4)
 .SECONDARY: $(foreach level,tile cluster,$(PORT_CHECK)/$(level)/wrapper.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(PORT_CHECK)/$(level)/layout_$(corner).tsv $(PORT_CHECK)/$(level)/view_$(corner).tsv))
 
-$(PORT_CHECK)/cluster/wrapper.v: $(CLUSTER)/final.v scripts/view_wrapper.py
+$(PORT_CHECK)/cluster/wrapper.v: $(HANDOFF_CLUSTER_RESULTS)/final.v scripts/view_wrapper.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/view_wrapper.py $< mma_cluster $@
 
@@ -251,10 +271,10 @@ $(PORT_CHECK)/tile/wrapper.v: $(HANDOFF_TILE_RESULTS)/final.v scripts/view_wrapp
 	mkdir -p $(@D)
 	$(PYTHON) scripts/view_wrapper.py $< mma_tile $@
 
-$(PORT_CHECK)/cluster/layout_%.tsv: $(CLUSTER)/final.odb $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib scripts/port_timing.tcl
+$(PORT_CHECK)/cluster/layout_%.tsv: $(HANDOFF_CLUSTER_RESULTS)/final.odb $(HANDOFF_TILE_VIEWS)/mma_tile_%.lib scripts/port_timing.tcl
 	mkdir -p $(@D)
 	$(call port_timing,cluster,layout,$(PORT_LAYOUT_LEF_cluster),$(call handoff_cell_liberty,$(HANDOFF_KIT_CORNER_$*)) \
-	  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib,$(CLUSTER)/final.v,mma_cluster,$(CLUSTER)/mma_cluster.spef,$@)
+	  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(HANDOFF_TILE_VIEWS)/mma_tile_$*.lib,$(HANDOFF_CLUSTER_RESULTS)/final.v,mma_cluster,$(HANDOFF_CLUSTER_RESULTS)/mma_cluster.spef,$@)
 
 $(PORT_CHECK)/tile/layout_%.tsv: $(HANDOFF_TILE_RESULTS)/final.odb $(HANDOFF_TILE_RESULTS)/mma_tile.spef scripts/port_timing.tcl
 	mkdir -p $(@D)
@@ -305,3 +325,21 @@ check-handoff-liberty-tile check-handoff-liberty-cluster: check-handoff-liberty-
 	cat $<
 check-handoff-liberty-tile-fault check-handoff-liberty-cluster-fault: check-handoff-liberty-%-fault: $(PORT_CHECK)/%/fault/verdict.txt
 	cat $<
+
+# Release 1.1: the same views of the march diagnosis ECO, in folders of
+# their own, with the virus run on the patched bench. The ECO moves no pin
+# or strap and keeps the power grid, so the tile's abstract and the bumps
+# are those of 1.0. Sign-off runs given on the command line are kept.
+HANDOFF_1.1 = HANDOFF=build/handoff-1.1 HANDOFF_WORK=build/handoff-1.1_work \
+  HANDOFF_TITLE="Trutnov-MMA release 1.1 hand-off views of mma_tile and mma_cluster, made by make handoff-1.1" \
+  HANDOFF_SOURCE_FOLDERS="rtl constraints flow signoff tools scripts tb eco designs" \
+  HANDOFF_TILE_RESULTS=$(MD_TILE) HANDOFF_TILE_LEF=$(TILE_LEF) \
+  HANDOFF_TILE_LEF_NOTE="; the abstract of 1.0, since the ECO moves no pin or strap" \
+  HANDOFF_CLUSTER_RESULTS=$(MD_CLUSTER) HANDOFF_GRID_RESULTS=$(CLUSTER) \
+  HANDOFF_TILE_CONFIG=signoff/tile_march_diagnosis.toml HANDOFF_CLUSTER_CONFIG=signoff/cluster_march_diagnosis.toml \
+  HANDOFF_DESIGN=designs/cluster_march_diagnosis.json HANDOFF_MACRO_MODELS=$(MD_SRC)/rtl/macros HANDOFF_BENCH_SOURCES=$(MD)/src.sums \
+  $(foreach level,tile cluster,$(if $(filter command line,$(origin HANDOFF_SIGNOFF_$(level))),,HANDOFF_SIGNOFF_$(level)=build/signoff/$(level)_march_diagnosis))
+
+.PHONY: handoff-1.1
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1.1)
