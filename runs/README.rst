@@ -243,3 +243,29 @@ netlists that the repository does not hold in that form.
      - 0
      - 6,347 / 10,629
      - release-1.0.1
+   * - release 1.1 ECO, the whole patched netlist given to the netlist
+       update (*trial*)
+     - tile
+     - ab118c1
+     - ECO stage and final stage: the multipliers partly rebuilt
+     - -173.3
+     - --
+     - +8.8
+     - --
+     - --
+     - --
+     - march-diagnosis-1.1
+   * - release 1.1 ECO, only the changed cones, sign-off of both levels
+       (without the release bars)
+     - both
+     - 3abbd24
+     - sign-off: tile all but equivalence against the patched synthesis
+       and the record, cluster all but levels (no passing tile run yet);
+       equivalence against the ECO's target netlist passed at both
+     - +26.7 / +11.2
+     - 0
+     - +8.8 / +6.4
+     - 0
+     - 0
+     - 6,339 / 10,656
+     - march-diagnosis-1.1
