@@ -370,8 +370,9 @@ works on the final 1.0 database:
   patch leaves alone keeps its cells even where synthesis built it
   differently;
 - gates that drive nothing any more are removed, new flops join the scan
-  chain of the nearest flop on the same clock leaf, just ahead of it, and
-  new cells are legalized with every standing cell locked;
+  chain of the nearest scan flop of the same clock, just ahead of it and on
+  its clock leaf, and new cells are legalized with every standing cell
+  locked;
 - only the changed nets are routed again, and one round of repair buffers
   and sizes only new cells and nets, with standing cells and nets held;
 - fill goes back under its own names where it still fits.
