@@ -269,3 +269,17 @@ netlists that the repository does not hold in that form.
      - 0
      - 6,339 / 10,656
      - march-diagnosis-1.1
+   * - release 1.1, first make signoff from a clean clone with the release
+       bars, both releases in lanes side by side
+     - both
+     - 457b353
+     - SIGNOFF PASS for the 1.0 and the 1.1 tile; both cluster sign-offs
+       stopped in DRC with every earlier check passed; every own check of
+       both releases passed (26 passed, 2 failed: the stopped sign-offs)
+     - +26.7 / --
+     - 0
+     - +8.8 / --
+     - 0
+     - 0
+     - 6,339 / --
+     - release-1.1
