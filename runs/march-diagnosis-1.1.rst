@@ -115,7 +115,7 @@ Sign-off figures
      - 0.237%
      - 0.237%
      - 1.49%
-     - 
+     - 1.49% (release run, *Release 1.1*)
    * - power under the virus
      - 79.06 mW
      - 79.07 mW

@@ -68,8 +68,28 @@ records of added and removed cells equal those of the runs in the ECO's
 run record (tile ``44c9ca5f...``, cluster ``c539898c...``), so the committed
 ``[frozen]`` tables matched.
 
-Figures
--------
+The 1.1 cluster alone
+---------------------
+
+At 07:03 a second sign-off of the 1.1 cluster with the release bars was
+started in the same clone, alone on the machine with 12 jobs (``signoff run
+signoff/cluster_march_diagnosis.toml --release -j 12``; a CI run, at the
+lowest priority, shared the machine for 16 minutes). It passed 27 checks,
+frozen (6 of 6), mutants, gate-level simulation and the drop among them,
+with each tile counted at the 79.07 mW of its own run: 1.46% on VDD and
+1.49% on VSS, as in 1.0. It ended at 08:16 after 4,410 s::
+
+  PASS  drc          3 of 3 items passed, 4387 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       29 of 29 items passed, 0 s
+  SIGNOFF PASS cluster_march_diagnosis: 31 passed; not applicable: antenna, rebuilt, faults
+
+So both levels of 1.1 have SIGNOFF PASS with the release bars from one
+clean clone of ``457b353``, but not from one ``make signoff``, and the 1.0
+cluster's sign-off in that run was stopped. The release run is to be made
+again, whole.
+
 
 .. list-table::
    :header-rows: 1
