@@ -876,7 +876,11 @@ pattern.
 ``build/handoff-1.1``, file for file as those of 1.0, from the ECO's
 layouts, the patched bench's virus run and the 1.1 sign-off runs. The tile's
 abstract and the bump map are those of 1.0, since the ECO moves no pin or
-strap.
+strap. On the build of the 1.1 release run (run record *Release 1.1*)
+both Liberty checks passed at the slow, typical and fast corners (the
+tile's 1,328 and the cluster's 3,944 port arcs within 5 ps or 3% of the
+routed timing), and the charged power sums to 79.07 mW for the tile and
+736.6 mW for the cluster, each tile copy charged at 79.07 mW.
 
 Estimates
 ---------

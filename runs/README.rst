@@ -283,3 +283,16 @@ netlists that the repository does not hold in that form.
      - 0
      - 6,339 / --
      - release-1.1
+   * - release 1.1, make signoff from a clean clone with the release bars,
+       both releases in lanes side by side (the release run)
+     - both
+     - b4692f4
+     - SIGNOFF PASS at all four: tile and cluster of 1.0 and of 1.1; every
+       own check of both releases passed (28 passed, 0 failed); 11,573 s
+     - +26.7 / +11.2
+     - 0
+     - +8.8 / +6.4
+     - 0
+     - 0
+     - 6,339 / 10,656
+     - release-1.1
