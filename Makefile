@@ -21,6 +21,8 @@ include tools/tools.mk
 -include flow/bist_netlist.mk
 -include flow/pictures.mk
 -include flow/handoff.mk
+-include flow/power.mk
+-include flow/bist_diagnosis.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -33,19 +35,17 @@ RTL := $(wildcard rtl/*.sv)
 # Continuous integration: every step runs, and the run fails if any failed.
 # Three lanes run side by side, so that the mutation checks fit the time:
 # the cluster's function checks, the tile's with the simulations, and the
-# layout steps. The patched sources of release 1.1 are made once ahead of
-# the lanes; after that only the layout lane writes content stamps.
-CI_LANE_CLUSTER := function-cluster function-cluster_march_diagnosis
-CI_LANE_TILE := function-tile check-latency check-latency-fault \
-  check-tile-regs-rewrite check-tile-regs-rewrite-fault check-virus-rates check-virus-rates-fault \
-  check-tile-xprop check-tile-xprop-fault check-cluster-xprop check-cluster-xprop-fault check-md-bist-rtl check-md-bist-rtl-fault
+# layout steps.
+CI_LANE_CLUSTER := function-cluster
+CI_LANE_TILE := function-tile check-latency check-latency-fault check-virus-rates check-virus-rates-fault \
+  check-tile-xprop check-tile-xprop-fault check-tile-xprop-bits-fault check-cluster-xprop check-cluster-xprop-fault \
+  check-cluster-xprop-bits-fault check-md-bist-rtl check-md-bist-rtl-fault check-lockstep check-lockstep-fault
 CI_LANE_LAYOUT := tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
-  check-tile-slvt check-slvt-fault check-handoff-liberty-tile check-handoff-liberty-tile-fault function-tile_march_diagnosis
+  check-tile-slvt check-slvt-fault check-handoff-liberty-tile check-handoff-liberty-tile-fault
 CI_STEPS := $(CI_LANE_CLUSTER) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log; \
-	$(MAKE) --no-print-directory md-sources > $(CI_LOGS)/sources.log 2>&1 || cat $(CI_LOGS)/sources.log; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_CLUSTER)" SIGNOFF_JOBS=5 > $(CI_LOGS)/cluster.log 2>&1 & cluster=$$!; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_TILE)" SIGNOFF_JOBS=4 > $(CI_LOGS)/tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(CI_LANE_LAYOUT)" > $(CI_LOGS)/layout.log 2>&1 & layout=$$!; \
@@ -61,27 +61,26 @@ ci:
 	test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# and the project's own checks; no failure stops the others. The layouts of
-# release 1.0 and the release 1.1 ECO on them are built first; then the
-# sign-off of each release runs in a lane of its own, side by side, each
-# with SIGNOFF_JOBS jobs.
-SIGNOFF_BUILD := tile-views cluster-gds md-tile-views md-cluster-gds
-SIGNOFF_LANE_1_0 := signoff-tile signoff-cluster check-latency check-tile-regs-rewrite check-virus-rates \
-  check-tile-xprop check-cluster-xprop check-tile-slvt check-cluster-slvt check-cluster-channels \
-  check-tile-skew check-cluster-skew check-tile-scan check-cluster-scan check-flat-timing \
-  check-bist-netlist check-bist-netlist-fault
-SIGNOFF_LANE_1_1 := signoff-tile_march_diagnosis signoff-cluster_march_diagnosis \
-  check-md-bist-rtl check-md-bist-rtl-fault check-md-bist-netlist check-md-bist-netlist-fault md-checks
+# and the project's own checks; no failure stops the others. Both levels are
+# built first. The cluster's sign-off then runs in a lane of its own, beside
+# the tile's sign-off and the own checks, each with SIGNOFF_JOBS jobs.
+SIGNOFF_BUILD := tile-views cluster-gds
+SIGNOFF_LANE_CLUSTER := signoff-cluster
+SIGNOFF_LANE_TILE := signoff-tile check-latency check-virus-rates check-tile-xprop check-cluster-xprop \
+  check-tile-slvt check-cluster-slvt check-cluster-channels check-tile-skew check-cluster-skew \
+  check-tile-scan check-tile-scan-fault check-cluster-scan check-cluster-scan-fault check-flat-timing \
+  check-bist-netlist check-bist-netlist-fault check-md-bist-rtl check-md-bist-rtl-fault \
+  check-md-bist-netlist check-md-bist-netlist-fault check-lockstep check-lockstep-fault
 SIGNOFF_LOGS := build/signoff-lanes
-.PHONY: signoff signoff-tile signoff-cluster signoff-tile_march_diagnosis signoff-cluster_march_diagnosis run-steps
+.PHONY: signoff signoff-tile signoff-cluster run-steps
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_BUILD)" 2>&1 | tee $(SIGNOFF_LOGS)/build.log || true; \
-	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_1_0)" > $(SIGNOFF_LOGS)/release-1.0.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_1_1)" > $(SIGNOFF_LOGS)/release-1.1.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_CLUSTER)" > $(SIGNOFF_LOGS)/cluster.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_TILE)" > $(SIGNOFF_LOGS)/tile.log 2>&1 & second=$$!; \
 	wait $$first || true; wait $$second || true; \
 	passed=0; failed=0; \
-	for lane in build release-1.0 release-1.1; do \
+	for lane in build cluster tile; do \
 	  echo "signoff: lane $$lane"; test $$lane = build || cat $(SIGNOFF_LOGS)/$$lane.log; \
 	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_LOGS)/$$lane.log | tail -n 1); \
 	  [[ "$$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]] || { echo "signoff: lane $$lane ended without its counts"; failed=$$((failed + 1)); continue; }; \
@@ -94,7 +93,7 @@ signoff:
 # command's parallel jobs apart from the layout's thread count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-signoff-tile signoff-cluster signoff-tile_march_diagnosis signoff-cluster_march_diagnosis: signoff-%:
+signoff-tile signoff-cluster: signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$*
 
 run-steps:
@@ -248,31 +247,10 @@ check-tile-layout-faults: $(TILE)/$(TILE_CHECKED).odb $(call content,scripts/che
 	for key in $(TILE_FAULTS); do grep -q "^FAIL  $$key " $(TILE)/faulty.txt || { echo "the check missed $$key"; exit 1; }; done
 	grep "^FAIL" $(TILE)/faulty.txt
 
-# The sign-off command's function checks on the sources, at both levels,
-# and the lock, design and bench checks on the patched sources of 1.1.
+# the sign-off command's function checks on the sources, at both levels
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 function-tile function-cluster: function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$*
-
-.PHONY: function-tile_march_diagnosis function-cluster_march_diagnosis
-function-tile_march_diagnosis function-cluster_march_diagnosis: function-%: md-sources
-	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-$*
-
-# The staging write of tile_regs was rewritten with constant selects after
-# RTL freeze. Each form, synthesized, is proved equal to the other's RTL; the
-# fault run swaps two words of the rewritten form and must fail.
-.PHONY: check-tile-regs-rewrite check-tile-regs-rewrite-fault
-check-tile-regs-rewrite:
-	tools/rewrite_equivalence.sh build/checks/tile_regs_rewrite tile_regs rtl/mma_pkg.sv \
-	  tests/equivalence/tile_regs_frozen.sv rtl/tile_regs.sv $(TILE_LIBERTY)
-
-check-tile-regs-rewrite-fault:
-	mkdir -p build/checks/tile_regs_fault
-	sed -e 's/2.d1: *staging\[63:32\]/2'"'"'d1:    staging[95:64]/' -e 's/2.d2: *staging\[95:64\]/2'"'"'d2:    staging[63:32]/' \
-	  rtl/tile_regs.sv > build/checks/tile_regs_fault/tile_regs.sv
-	! cmp -s rtl/tile_regs.sv build/checks/tile_regs_fault/tile_regs.sv
-	! tools/rewrite_equivalence.sh build/checks/tile_regs_rewrite_fault tile_regs rtl/mma_pkg.sv \
-	  tests/equivalence/tile_regs_frozen.sv build/checks/tile_regs_fault/tile_regs.sv $(TILE_LIBERTY)
 
 # The virus: every SRAM access rate and the share of multiplier input bits
 # that toggle, counted inside the cluster over the virus window. The fault
@@ -312,7 +290,3 @@ early-cluster: $(CLUSTER)/synth.v $(TILE)/mma_tile.lef $(foreach corner,slow typ
 model:
 	$(MAKE) -C model/murphi
 
-# release 1.1, built on the 1.0 databases above
--include flow/march_diagnosis.mk
--include flow/march_diagnosis_tests.mk
--include flow/march_diagnosis_checks.mk

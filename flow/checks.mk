@@ -145,18 +145,45 @@ check-cluster-scan-fault:
 
 # outputs known after reset, on the RTL
 
+# The tile's bench reads STATUS after reset, so the failure bits reach
+# cfg_rsp_rdata; the cluster's reads RBIST too with +read_rbist.
+XPROP_ARGS_cluster := +read_rbist
+XPROP_READ_tile := ^pass  tile_xprop_cfg_rsp_rdata  known in the [1-9][0-9]* cycles with cfg_rsp_valid high
+XPROP_READ_cluster := ^pass  cluster_xprop_responses  all 4 control accesses answered
+
 check-tile-xprop check-cluster-xprop: check-%-xprop:
 	mkdir -p $(CHECKS)/xprop
-	$(call simulate,tests/xcheck_$*.f,xcheck_$*_tb,$(CHECKS)/xprop/$*.log,)
+	$(call simulate,tests/xcheck_$*.f,xcheck_$*_tb,$(CHECKS)/xprop/$*.log,$(XPROP_ARGS_$*))
 	grep -h "^pass  $*_xprop_" $(CHECKS)/xprop/$*.log
+	grep -q "$(XPROP_READ_$*)" $(CHECKS)/xprop/$*.log
 
 # one reset taken out of a copy of the RTL
 check-tile-xprop-fault:
+	rm -rf $(CHECKS)/xprop/tile_fault
 	$(PYTHON) tests/cases/remove_reset.py rtl/tile_regs.sv "enable <= 1'b0;" $(CHECKS)/xprop/tile_fault
 	! ( $(call simulate,tests/cases/xcheck_tile_fault.f,xcheck_tile_tb,$(CHECKS)/xprop/tile_fault.log,) )
 	grep "^FAIL  tile_xprop_cfg_quiet  unknown " $(CHECKS)/xprop/tile_fault.log
 
 check-cluster-xprop-fault:
+	rm -rf $(CHECKS)/xprop/cluster_fault
 	$(PYTHON) tests/cases/remove_reset.py rtl/src_ingress.sv "owed <= 4'(INGRESS_DEPTH);" $(CHECKS)/xprop/cluster_fault
 	! ( $(call simulate,tests/cases/xcheck_cluster_fault.f,xcheck_cluster_tb,$(CHECKS)/xprop/cluster_fault.log,) )
 	grep "^FAIL  cluster_xprop_src0_credit  unknown " $(CHECKS)/xprop/cluster_fault.log
+
+# $(call remove_bits_reset,FILE,REGISTER,FOLDER): a copy of an RTL file with
+# the register's reset taken out, which must be the one line changed
+remove_bits_reset = rm -rf $(3) && mkdir -p $(3) && \
+  sed -e "/if (!rst_n) begin/,/^ *end$$/ {/^ *$(2) <= '0;$$/d}" rtl/$(1) > $(3)/$(1) && \
+  test "$$(diff rtl/$(1) $(3)/$(1) | grep -c '^[<>] ')" = 1
+
+# the failure bits' reset taken out of a copy of the RTL
+.PHONY: check-tile-xprop-bits-fault check-cluster-xprop-bits-fault
+check-tile-xprop-bits-fault:
+	$(call remove_bits_reset,mbist.sv,sram_failed,$(CHECKS)/xprop/tile_fault)
+	! ( $(call simulate,tests/cases/xcheck_tile_fault.f,xcheck_tile_tb,$(CHECKS)/xprop/tile_bits_fault.log,) )
+	grep "^FAIL  tile_xprop_cfg_rsp_rdata  unknown " $(CHECKS)/xprop/tile_bits_fault.log
+
+check-cluster-xprop-bits-fault:
+	$(call remove_bits_reset,cluster_regs.sv,rbist_sram_fault,$(CHECKS)/xprop/cluster_fault)
+	! ( $(call simulate,tests/cases/xcheck_cluster_fault.f,xcheck_cluster_tb,$(CHECKS)/xprop/cluster_bits_fault.log,+read_rbist) )
+	grep "^FAIL  cluster_xprop_ctl_rdata  unknown " $(CHECKS)/xprop/cluster_bits_fault.log

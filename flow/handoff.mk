@@ -1,8 +1,8 @@
 # hand-off views of the tile and the cluster, with MANIFEST.txt listing each
 # file, where it came from and its checksum
 
-# The folders and sources of release 1.0 are the defaults. A later release
-# gives its own (make handoff-1.1).
+# The folders and sources below are the defaults, which a release built
+# beside another can override.
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 PORT_CHECK := $(HANDOFF_WORK)/port_timing
@@ -325,21 +325,3 @@ check-handoff-liberty-tile check-handoff-liberty-cluster: check-handoff-liberty-
 	cat $<
 check-handoff-liberty-tile-fault check-handoff-liberty-cluster-fault: check-handoff-liberty-%-fault: $(PORT_CHECK)/%/fault/verdict.txt
 	cat $<
-
-# Release 1.1: the same views of the march diagnosis ECO, in folders of
-# their own, with the virus run on the patched bench. The ECO moves no pin
-# or strap and keeps the power grid, so the tile's abstract and the bumps
-# are those of 1.0. Sign-off runs given on the command line are kept.
-HANDOFF_1.1 = HANDOFF=build/handoff-1.1 HANDOFF_WORK=build/handoff-1.1_work \
-  HANDOFF_TITLE="Trutnov-MMA release 1.1 hand-off views of mma_tile and mma_cluster, made by make handoff-1.1" \
-  HANDOFF_SOURCE_FOLDERS="rtl constraints flow signoff tools scripts tb eco designs" \
-  HANDOFF_TILE_RESULTS=$(MD_TILE) HANDOFF_TILE_LEF=$(TILE_LEF) \
-  HANDOFF_TILE_LEF_NOTE="; the abstract of 1.0, since the ECO moves no pin or strap" \
-  HANDOFF_CLUSTER_RESULTS=$(MD_CLUSTER) HANDOFF_GRID_RESULTS=$(CLUSTER) \
-  HANDOFF_TILE_CONFIG=signoff/tile_march_diagnosis.toml HANDOFF_CLUSTER_CONFIG=signoff/cluster_march_diagnosis.toml \
-  HANDOFF_DESIGN=designs/cluster_march_diagnosis.json HANDOFF_MACRO_MODELS=$(MD_SRC)/rtl/macros HANDOFF_BENCH_SOURCES=$(MD)/src.sums \
-  $(foreach level,tile cluster,$(if $(filter command line,$(origin HANDOFF_SIGNOFF_$(level))),,HANDOFF_SIGNOFF_$(level)=build/signoff/$(level)_march_diagnosis))
-
-.PHONY: handoff-1.1
-handoff-1.1:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_1.1)

@@ -37,6 +37,14 @@ package mma_model_pkg;
   localparam int RBIST_RUNNING_BIT = 0;
   localparam int RBIST_DONE_BIT = 1;
 
+  // march failures: the OR bit, then one bit for each SRAM above it
+  localparam int BIST_FAILED_BIT = 3;
+  localparam int TILE_SRAMS = 6;
+  localparam int RBIST_FAILED_BIT = 2;
+  localparam int REORDER_SRAMS = 2 * PORTS;
+  localparam logic [31:0] STATUS_FAILURES = ((32'd1 << (TILE_SRAMS + 1)) - 1) << BIST_FAILED_BIT;
+  localparam logic [31:0] RBIST_FAILURES = ((32'd1 << (REORDER_SRAMS + 1)) - 1) << RBIST_FAILED_BIT;
+
   // ERROR fields
   localparam int LENGTH_ERROR_BIT = 0;
   localparam int EXPERT_ERROR_BIT = 4;

@@ -23,7 +23,7 @@ module cluster_regs
   output logic             rbist_start,
   output logic             rbist_running,
   input  logic             rbist_finish,
-  input  logic             rbist_failed
+  input  logic [2*PORTS-1:0] rbist_failed
 );
 
   localparam logic [15:2] ERROR_WORD = 14'h0000;
@@ -33,6 +33,7 @@ module cluster_regs
   logic [3*PORTS-1:0] error_clear;
   logic               rbist_done;
   logic               rbist_fault;
+  logic [2*PORTS-1:0] rbist_sram_fault;
   logic               slots_free_seen;
   logic               start_request;
   logic               start_allowed;
@@ -53,7 +54,7 @@ module cluster_regs
     end
     else if (register_offset == RBIST_WORD) begin
       register_resp = RESP_OKAY;
-      register_rdata = {29'b0, rbist_fault, rbist_done, rbist_running};
+      register_rdata = {21'b0, rbist_sram_fault, rbist_fault, rbist_done, rbist_running};
     end
   end
 
@@ -75,7 +76,7 @@ module cluster_regs
       rbist_start <= 1'b0;
       rbist_running <= 1'b0;
       rbist_done <= 1'b0;
-      rbist_fault <= 1'b0;
+      rbist_sram_fault <= '0;
     end
     else begin
       slots_free_seen <= slots_free;
@@ -84,14 +85,18 @@ module cluster_regs
         rbist_start <= 1'b1;
         rbist_running <= 1'b1;
         rbist_done <= 1'b0;
-        rbist_fault <= 1'b0;
+        rbist_sram_fault <= '0;
       end
       else if (rbist_finish) begin
         rbist_running <= 1'b0;
         rbist_done <= 1'b1;
-        rbist_fault <= rbist_failed;
+        rbist_sram_fault <= rbist_failed;
       end
     end
   end
+
+  // Each reorder SRAM's failure bit is loaded when the test finishes, so it
+  // changes only with DONE; FAILED is their OR.
+  assign rbist_fault = |rbist_sram_fault;
 
 endmodule

@@ -7,6 +7,9 @@ module mbist
   output logic                     running,
   output logic                     done,
   output logic                     failed,
+  // one sticky failure bit for each SRAM: weight 0 and 1, queue 0 and 1,
+  // accumulator 0 and 1; SRAM 0 of a pair holds the low half of the word
+  output logic [5:0]               sram_failed,
 
   // to the SRAM multiplexers
   output logic                     active,
@@ -45,7 +48,7 @@ module mbist
   logic       check;
   logic       check_ones;
   logic       check_small;
-  logic       mismatch;
+  logic [5:0] mismatch;
 
   // each read of a pair is followed by the write at its address
   assign pair = element != WRITE_ZERO && element != READ_ZERO;
@@ -113,25 +116,32 @@ module mbist
     check_small <= !address[7];
   end
 
-  assign mismatch = check && (weight_rdata != {256{check_ones}} ||
-                    (check_small && {queue_rdata, accumulate_rdata} != {(2*BEAT_BITS+RESULT_BITS){check_ones}}));
+  // each SRAM's read word against the expected one
+  assign mismatch[0] = check && weight_rdata[127:0] != {128{check_ones}};
+  assign mismatch[1] = check && weight_rdata[255:128] != {128{check_ones}};
+  assign mismatch[2] = check && check_small && queue_rdata[BEAT_BITS-1:0] != {BEAT_BITS{check_ones}};
+  assign mismatch[3] = check && check_small && queue_rdata[2*BEAT_BITS-1:BEAT_BITS] != {BEAT_BITS{check_ones}};
+  assign mismatch[4] = check && check_small && accumulate_rdata[RESULT_BITS/2-1:0] != {(RESULT_BITS/2){check_ones}};
+  assign mismatch[5] = check && check_small && accumulate_rdata[RESULT_BITS-1:RESULT_BITS/2] != {(RESULT_BITS/2){check_ones}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
-      failed <= 1'b0;
+      sram_failed <= '0;
     end
     else if (start) begin
       done <= 1'b0;
-      failed <= 1'b0;
+      sram_failed <= '0;
     end
     else begin
-      if (mismatch)
-        failed <= 1'b1;
+      sram_failed <= sram_failed | mismatch;
       if (ending)
         done <= 1'b1;
     end
   end
+
+  // the tile's failure bit is the OR of the SRAMs' bits
+  assign failed = |sram_failed;
 
   assign running = marching || ending;
 

@@ -116,8 +116,8 @@ module mma_cluster
   logic [PORTS-1:0]                  write_last;
   logic [PORTS-1:0]                  slot_free;
   logic                              slots_free;
-  logic [PORTS-1:0]                  read_all_ones;
-  logic [PORTS-1:0]                  read_all_zeros;
+  logic [2*PORTS-1:0]                read_all_ones;
+  logic [2*PORTS-1:0]                read_all_zeros;
 
   // tile ports
   logic [TILES-1:0]                  tile_reset_n;
@@ -172,7 +172,7 @@ module mma_cluster
   logic                              rbist_start;
   logic                              rbist_running;
   logic                              rbist_finish;
-  logic                              rbist_failed;
+  logic [2*PORTS-1:0]                rbist_failed;
   logic                              bist_active;
   logic                              bist_read;
   logic [SLOT_BITS-1:0]              bist_read_slot;
@@ -265,8 +265,8 @@ module mma_cluster
       .bist_write     (bist_write),
       .bist_write_slot(bist_write_slot),
       .bist_value     (bist_value),
-      .read_all_ones  (read_all_ones[port]),
-      .read_all_zeros (read_all_zeros[port])
+      .read_all_ones  (read_all_ones[2*port +: 2]),
+      .read_all_zeros (read_all_zeros[2*port +: 2])
     );
   end
 

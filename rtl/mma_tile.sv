@@ -90,6 +90,7 @@ module mma_tile
   logic                        bist_running;
   logic                        bist_done;
   logic                        bist_failed;
+  logic [5:0]                  bist_sram_failed;
   logic                        bist_active;
   logic [7:0]                  bist_address;
   logic                        bist_large_read;
@@ -275,6 +276,7 @@ module mma_tile
     .bist_running (bist_running),
     .bist_done    (bist_done),
     .bist_failed  (bist_failed),
+    .bist_sram_failed(bist_sram_failed),
     .weight_read  (weight_read),
     .weight_write (weight_write),
     .weight_line  (weight_line),
@@ -291,6 +293,7 @@ module mma_tile
     .running         (bist_running),
     .done            (bist_done),
     .failed          (bist_failed),
+    .sram_failed     (bist_sram_failed),
     .active          (bist_active),
     .address         (bist_address),
     .large_read      (bist_large_read),

@@ -30,8 +30,9 @@ module reorder
   input  logic                   bist_write,
   input  logic [SLOT_BITS-1:0]   bist_write_slot,
   input  logic                   bist_value,
-  output logic                   read_all_ones,
-  output logic                   read_all_zeros
+  // each half's read word: 0 the low half (u_low), 1 the high (u_high)
+  output logic [1:0]             read_all_ones,
+  output logic [1:0]             read_all_zeros
 );
 
   localparam int HALF_BITS = RESULT_BITS / 2;
@@ -164,8 +165,8 @@ module reorder
     .wmask({HALF_BITS{1'b1}})
   );
 
-  assign read_all_ones = &read_data;
-  assign read_all_zeros = ~|read_data;
+  assign read_all_ones = {&read_data[RESULT_BITS-1:HALF_BITS], &read_data[HALF_BITS-1:0]};
+  assign read_all_zeros = {~|read_data[RESULT_BITS-1:HALF_BITS], ~|read_data[HALF_BITS-1:0]};
 
   // output registers
   always_ff @(posedge clk) begin

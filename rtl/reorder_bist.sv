@@ -12,11 +12,13 @@ module reorder_bist
   output logic                 write,
   output logic [SLOT_BITS-1:0] write_slot,
   output logic                 value,
-  input  logic [PORTS-1:0]     read_all_ones,
-  input  logic [PORTS-1:0]     read_all_zeros,
+  // bit 2p+h: the reorder SRAM of port p that holds half h
+  input  logic [2*PORTS-1:0]   read_all_ones,
+  input  logic [2*PORTS-1:0]   read_all_zeros,
 
   output logic                 finish,
-  output logic                 failed
+  // one sticky failure bit for each reorder SRAM, numbered as above
+  output logic [2*PORTS-1:0]   failed
 );
 
   // march C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
@@ -32,7 +34,7 @@ module reorder_bist
   logic                 expect_ones;
   logic                 check;
   logic                 checked_ones;
-  logic                 mismatch;
+  logic [2*PORTS-1:0]   mismatch;
 
   assign reads = element != 3'd0;
   assign writes = element != LAST_ELEMENT;
@@ -80,21 +82,21 @@ module reorder_bist
   end
 
   // compare the words read on the edge before
-  assign mismatch = checked_ones ? (read_all_ones != '1) : (read_all_zeros != '1);
+  assign mismatch = checked_ones ? ~read_all_ones : ~read_all_zeros;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check <= 1'b0;
       checked_ones <= 1'b0;
-      failed <= 1'b0;
+      failed <= '0;
     end
     else begin
       check <= read;
       checked_ones <= expect_ones;
       if (start)
-        failed <= 1'b0;
-      else if (check && mismatch)
-        failed <= 1'b1;
+        failed <= '0;
+      else if (check)
+        failed <= failed | mismatch;
     end
   end
 

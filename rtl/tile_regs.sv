@@ -25,6 +25,7 @@ module tile_regs
   input  logic         bist_running,
   input  logic         bist_done,
   input  logic         bist_failed,
+  input  logic [5:0]   bist_sram_failed,
 
   // weight store
   output logic         weight_read,
@@ -220,7 +221,7 @@ module tile_regs
   always_comb begin
     case (checked_target)
       TARGET_CTRL:   register_value = {31'd0, enable};
-      TARGET_STATUS: register_value = {28'd0, bist_failed, bist_done, bist_running, idle};
+      TARGET_STATUS: register_value = {22'd0, bist_sram_failed, bist_failed, bist_done, bist_running, idle};
       TARGET_SLICES: register_value = {25'd0, slices};
       TARGET_GROUPS: register_value = {25'd0, groups};
       TARGET_BATCH:  register_value = {24'd0, batch};

@@ -427,6 +427,18 @@ module mma_tb;
           $sformatf("read %h: response %b data %h, expected OKAY with %h under mask %h", address, resp, value, expected, mask));
   endtask
 
+  // a march of the bench's memories leaves every failure bit clear
+  task automatic expect_march_passed(logic [19:0] address, string name);
+    logic [31:0] value;
+    logic [31:0] failures;
+    logic [1:0]  resp;
+    failures = address == RBIST_ADDRESS ? RBIST_FAILURES : STATUS_FAILURES;
+    axi_read(address, value, resp);
+    check(resp === OKAY && (value & failures) === '0,
+          $sformatf("%s: %h reads %h with response %b after a clean march, failure bits %h set", name, address, value, resp,
+                    value & failures));
+  endtask
+
   // read until the masked value appears
   task automatic poll(logic [19:0] address, logic [31:0] mask, logic [31:0] expected, int limit, output int waited);
     logic [31:0] value;
@@ -1666,7 +1678,7 @@ module mma_tb;
       reg_write(tile_address(t, BIST_OFFSET), 32'd1);
       started[t] = int'(cycle);
     end
-    expect_read(tile_address(0, STATUS_OFFSET), 32'hF, RUNNING);
+    expect_read(tile_address(0, STATUS_OFFSET), 32'hF | STATUS_FAILURES, RUNNING);
     reg_write(tile_address(0, CTRL_OFFSET), 32'd1);
     reg_write(tile_address(0, CTRL_OFFSET), 32'd0);
     reg_read(tile_address(0, 16'h0100));
@@ -1679,13 +1691,14 @@ module mma_tb;
       model.bist_running[t] = 0;
       model.bist_done[t] = 1;
       reg_read(tile_address(t, STATUS_OFFSET));
+      expect_march_passed(tile_address(t, STATUS_OFFSET), $sformatf("march test of tile %0d", t));
     end
 
     // march test of the reorder buffers
     note("march test of the reorder buffers");
     reg_write(RBIST_ADDRESS, 32'd1);
     started[0] = int'(cycle);
-    expect_read(RBIST_ADDRESS, 32'h7, 32'd1 << RBIST_RUNNING_BIT);
+    expect_read(RBIST_ADDRESS, 32'h7 | RBIST_FAILURES, 32'd1 << RBIST_RUNNING_BIT);
     reg_write(tile_address(3, CTRL_OFFSET), 32'd1);
     poll(RBIST_ADDRESS, 32'h7, 32'd1 << RBIST_DONE_BIT, 2000, waited);
     check(int'(cycle) - started[0] <= 1024 + 64,
@@ -1693,6 +1706,7 @@ module mma_tb;
     model.rbist_running = 0;
     model.rbist_done = 1;
     reg_read(RBIST_ADDRESS);
+    expect_march_passed(RBIST_ADDRESS, "march test of the reorder buffers");
 
     // every weight is zero afterwards
     note("weights zero");
@@ -1722,10 +1736,12 @@ module mma_tb;
     note("second march test of tile 0");
     quiesce(0);
     reg_write(tile_address(0, BIST_OFFSET), 32'd1);
-    expect_read(tile_address(0, STATUS_OFFSET), 32'hF, RUNNING);
+    expect_read(tile_address(0, STATUS_OFFSET), 32'hF | STATUS_FAILURES, RUNNING);
     poll(tile_address(0, STATUS_OFFSET), 32'hF, DONE, 5000, waited);
     model.bist_running[0] = 0;
     model.bist_done[0] = 1;
+    reg_read(tile_address(0, STATUS_OFFSET));
+    expect_march_passed(tile_address(0, STATUS_OFFSET), "second march test of tile 0");
     load_weights(0, 4);
     set_enable(0, 1);
     for (int i = 0; i < 10; i++)
@@ -1733,7 +1749,8 @@ module mma_tb;
     wait_drained(5000);
   endtask
 
-  `include "tb/mma_tb_checks.svh"
+  // through the include path, so that a patched copy of the bench takes its own
+  `include "mma_tb_checks.svh"
 
   initial begin : run
     start();

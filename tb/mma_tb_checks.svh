@@ -78,8 +78,10 @@
       model.bist_done[t] = 1;
     end
     cycles(4);
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       reg_read(tile_address(t, STATUS_OFFSET));
+      expect_march_passed(tile_address(t, STATUS_OFFSET), $sformatf("march test of tile %0d", t));
+    end
 
     note("march test of the reorder buffers");
     reg_write(RBIST_ADDRESS, 32'd1);
@@ -89,6 +91,7 @@
     model.rbist_done = 1;
     cycles(4);
     reg_read(RBIST_ADDRESS);
+    expect_march_passed(RBIST_ADDRESS, "march test of the reorder buffers");
 
     // A token of 256 zero blocks keeps its tile busy for 256 cycles or more
     // after its grant, which covers the three accesses below.

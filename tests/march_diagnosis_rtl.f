@@ -1,5 +1,5 @@
-build/march_diagnosis/src/rtl/mma_pkg.sv
--y build/march_diagnosis/src/rtl
+rtl/mma_pkg.sv
+-y rtl
 +libext+.sv
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 build/md_tests/models/fakeram_256x128.sv

@@ -1,20 +1,20 @@
-# Release 1.1: a stuck bit planted behind each SRAM of the patched design,
-# through the memory models of tests/bist_sram_models.sv, must be reported by
-# that SRAM's own failure bit and the OR bit, and the next march without it
-# must end with every failure bit clear.
+# March diagnosis: a stuck bit planted behind each SRAM, through the memory
+# models of tests/bist_sram_models.sv, must be reported by that SRAM's own
+# failure bit and the OR bit, and the next march without it must end with
+# every failure bit clear.
 
 .PHONY: check-md-bist-rtl check-md-bist-rtl-fault check-md-bist-netlist check-md-bist-netlist-fault
 
 MD_CHECKS := build/md_tests
 MD_NETLIST := $(MD_CHECKS)/bist_netlist
-MD_BIST_CLUSTER_NETLIST ?= build/march_diagnosis/cluster/final.v
-MD_BIST_TILE_NETLIST ?= build/march_diagnosis/tile/final.v
+MD_BIST_CLUSTER_NETLIST ?= build/cluster/final.v
+MD_BIST_TILE_NETLIST ?= build/tile/final.v
 
 # the memory models, renamed so that the wrappers can take their names
-$(MD_CHECKS)/models.done: build/march_diagnosis/src.sums
+$(MD_CHECKS)/models.done: $(call content,$(wildcard rtl/macros/*.sv))
 	rm -rf $(MD_CHECKS)/models
 	mkdir -p $(MD_CHECKS)/models
-	for macro in build/march_diagnosis/src/rtl/macros/*.sv; do \
+	for macro in rtl/macros/*.sv; do \
 	  name=$$(basename $$macro .sv); \
 	  { echo '`timescale 1ns/10ps'; sed -E "s/^module $$name\b/module $${name}_model/" $$macro; } > $(MD_CHECKS)/models/$$name.sv; \
 	  grep -q "^module $${name}_model" $(MD_CHECKS)/models/$$name.sv || { echo "$$macro: no module $$name"; exit 1; }; \
@@ -30,18 +30,18 @@ md_march_gates = ( $(call simulate_gates,$(1),march_diagnosis_tb,$(2),$(3)) ) ||
 
 # a clean march, eight rounds that plant faults in all 56 SRAMs, and the
 # core reset after a march with faults
-check-md-bist-rtl: build/march_diagnosis/src.sums $(MD_CHECKS)/models.done
+check-md-bist-rtl: $(MD_CHECKS)/models.done
 	$(call md_march,tests/march_diagnosis_rtl.f,$(MD_CHECKS)/rtl.log,+clean_march +reset_round)
 	! grep -q '^FAIL  ' $(MD_CHECKS)/rtl.log
 	test "$$(grep -c '^pass  md_clean_' $(MD_CHECKS)/rtl.log)" = 9
 	test "$$(grep -c '^pass  md_reset_' $(MD_CHECKS)/rtl.log)" = 9
 	test "$$(grep -E '^pass  md_(u_tile|g_port)' $(MD_CHECKS)/rtl.log | cut -d ' ' -f 3 | sort -u | wc -l)" = 56
 
-# $(call md_rtl_fault,CASE,FILE,SED,PLUSARGS): the patched RTL with FILE
+# $(call md_rtl_fault,CASE,FILE,SED,PLUSARGS): the RTL with FILE
 # changed by SED, which must fail
 md_rtl_fault = rm -rf $(MD_CHECKS)/rtl_fault && mkdir -p $(MD_CHECKS)/rtl_fault && \
-  sed -e $(3) build/march_diagnosis/src/rtl/$(2) > $(MD_CHECKS)/rtl_fault/$(2) && \
-  ! cmp -s build/march_diagnosis/src/rtl/$(2) $(MD_CHECKS)/rtl_fault/$(2) && \
+  sed -e $(3) rtl/$(2) > $(MD_CHECKS)/rtl_fault/$(2) && \
+  ! cmp -s rtl/$(2) $(MD_CHECKS)/rtl_fault/$(2) && \
   ! ( $(call md_march,tests/cases/march_diagnosis_rtl_fault.f,$(MD_CHECKS)/rtl_fault_$(1).log,$(4)) )
 
 # queue SRAM 1 of a tile never reported, reorder SRAM 5 (port 2, high half)
@@ -53,7 +53,7 @@ MD_KEPT_BIT := '/else if (start) begin/,/end/ s/sram_failed <= .0;/sram_failed[5
 MD_LIVE_REORDER := 's/register_rdata = {21.b0, rbist_sram_fault,/register_rdata = {21\x27b0, rbist_failed,/'
 MD_NO_RESET := '/if (!rst_n) begin/,/end/ s/sram_failed <= .0;/sram_failed <= sram_failed;/'
 
-check-md-bist-rtl-fault: build/march_diagnosis/src.sums $(MD_CHECKS)/models.done
+check-md-bist-rtl-fault: $(MD_CHECKS)/models.done
 	$(call md_rtl_fault,tied_tile,mbist.sv,$(MD_TIED_TILE))
 	grep -E '^FAIL  md_u_tile_3\.u_queue\.u_high\.u_macro  round 0, .*: tile 3 STATUS reads 0x00000002 with response 00 [0-9]+ cycles after the start, after the first wrong word, 0x0000008a expected$$' \
 	  $(MD_CHECKS)/rtl_fault_tied_tile.log
@@ -86,7 +86,7 @@ $(MD_CHECKS)/netlists.sha256: $(MD_BIST_CLUSTER_NETLIST) $(MD_BIST_TILE_NETLIST)
 
 # The netlists, with the flops' 10 ps clock-to-output delay of
 # flow/bist_netlist.mk for the same reason.
-$(MD_NETLIST)/inputs.done: $(MD_CHECKS)/netlists.sha256 scripts/cell_models.py flow/march_diagnosis_tests.mk
+$(MD_NETLIST)/inputs.done: $(MD_CHECKS)/netlists.sha256 scripts/cell_models.py flow/bist_diagnosis.mk
 	rm -rf $(MD_NETLIST)
 	mkdir -p $(MD_NETLIST)
 	$(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(MD_NETLIST)/cells > $(MD_NETLIST)/cells.f
