@@ -4,6 +4,7 @@ module ctl_axil
   input  logic        clk_ctl,
   input  logic        rst_n,
   input  logic        core_reset_n,
+  input  logic        test_mode,
 
   // AXI4-Lite slave
   input  logic        awvalid,
@@ -52,6 +53,10 @@ module ctl_axil
   logic   data_arrives;
   logic   choose_read;
   logic   last_was_write;
+  logic   data_write;
+  logic   data_clock;
+  logic   read_write;
+  logic   read_clock;
 
   // A new access starts only while the core domain is out of reset and the
   // bridge has finished the previous handshake, which after a reset of this
@@ -72,12 +77,9 @@ module ctl_axil
       bresp <= RESP_OKAY;
       rvalid <= 1'b0;
       rresp <= RESP_OKAY;
-      rdata <= '0;
       request <= 1'b0;
       request_write <= 1'b0;
       request_address <= '0;
-      request_wdata <= '0;
-      request_strobe_full <= 1'b0;
       address_taken <= 1'b0;
       data_taken <= 1'b0;
       last_was_write <= 1'b0;
@@ -113,11 +115,8 @@ module ctl_axil
             request_address <= awaddr[19:2];
             address_taken <= 1'b1;
           end
-          if (data_arrives) begin
-            request_wdata <= wdata;
-            request_strobe_full <= wstrb == 4'b1111;
+          if (data_arrives)
             data_taken <= 1'b1;
-          end
           awready <= core_reset_n && !(address_taken || address_arrives);
           wready <= core_reset_n && !(data_taken || data_arrives);
           if ((address_taken || address_arrives) && (data_taken || data_arrives)) begin
@@ -140,7 +139,6 @@ module ctl_axil
             else begin
               rvalid <= 1'b1;
               rresp <= core_reset_n ? core_resp : RESP_SLVERR;
-              rdata <= core_reset_n ? core_rdata : '0;
             end
             state <= RESPOND;
           end
@@ -160,6 +158,44 @@ module ctl_axil
 
       endcase
     end
+  end
+
+  // write data, a clock gate held open in reset
+  assign data_write = !rst_n || (state == WRITE_ACCEPT && data_arrives);
+
+  clock_gate u_data_gate (
+    .clk        (clk_ctl),
+    .enable     (data_write),
+    .test_enable(test_mode),
+    .gclk       (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    if (!rst_n) begin
+      request_wdata <= '0;
+      request_strobe_full <= 1'b0;
+    end
+    else begin
+      request_wdata <= wdata;
+      request_strobe_full <= wstrb == 4'b1111;
+    end
+  end
+
+  // read data, loaded with the read response
+  assign read_write = !rst_n || (state == WAIT_CORE && (!core_reset_n || core_done) && !request_write);
+
+  clock_gate u_read_gate (
+    .clk        (clk_ctl),
+    .enable     (read_write),
+    .test_enable(test_mode),
+    .gclk       (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (!rst_n)
+      rdata <= '0;
+    else
+      rdata <= core_reset_n ? core_rdata : '0;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module ctl_bridge
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // four-phase handshake with the control side
   input  logic                   request,
@@ -58,6 +59,12 @@ module ctl_bridge
 
   state_t                          state;
   logic                            access_write;
+  logic                            access_load;
+  logic                            access_clock;
+  logic                            result_load;
+  logic                            result_clock;
+  logic [1:0]                      result_resp;
+  logic [31:0]                     result_rdata;
   logic [19:2]                     access_address;
   logic [31:0]                     access_wdata;
   logic                            access_strobe_full;
@@ -97,12 +104,6 @@ module ctl_bridge
       state <= IDLE;
       busy <= 1'b0;
       done <= 1'b0;
-      resp <= RESP_OKAY;
-      rdata <= '0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_wdata <= '0;
-      access_strobe_full <= 1'b0;
       issue_valid <= '0;
       register_valid <= 1'b0;
       copy_write <= 1'b0;
@@ -119,10 +120,6 @@ module ctl_bridge
         // the payload is captured, so a reset of the control side cannot cut it
         IDLE: begin
           if (request) begin
-            access_write <= request_write;
-            access_address <= request_address;
-            access_wdata <= request_wdata;
-            access_strobe_full <= request_strobe_full;
             busy <= 1'b1;
             state <= DECODE;
           end
@@ -130,14 +127,10 @@ module ctl_bridge
 
         DECODE: begin
           if (access_write && !access_strobe_full) begin
-            resp <= RESP_SLVERR;
-            rdata <= '0;
             done <= 1'b1;
             state <= DONE;
           end
           else if (tile_window && enable_set && rbist_running) begin
-            resp <= RESP_SLVERR;
-            rdata <= '0;
             done <= 1'b1;
             state <= DONE;
           end
@@ -150,8 +143,6 @@ module ctl_bridge
             state <= REGISTER;
           end
           else begin
-            resp <= RESP_DECERR;
-            rdata <= '0;
             done <= 1'b1;
             state <= DONE;
           end
@@ -160,8 +151,6 @@ module ctl_bridge
         // an accepted write of ENABLE, SLICES or GROUPS also writes the copy
         TILE: begin
           if (tile_rsp_valid) begin
-            resp <= tile_rsp_resp;
-            rdata <= tile_rsp_rdata;
             if (tile_rsp_resp == RESP_OKAY && access_write && copied_register) begin
               copy_write <= 1'b1;
               copy_tile <= access_tile;
@@ -183,8 +172,6 @@ module ctl_bridge
         end
 
         REGISTER: begin
-          resp <= register_resp;
-          rdata <= register_rdata;
           done <= 1'b1;
           state <= DONE;
         end
@@ -199,6 +186,79 @@ module ctl_bridge
         end
 
       endcase
+    end
+  end
+
+  // access payload, a clock gate held open in reset
+  assign access_load = !rst_n || (state == IDLE && request);
+
+  clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (access_load),
+    .test_enable(test_mode),
+    .gclk       (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_wdata <= '0;
+      access_strobe_full <= 1'b0;
+    end
+    else begin
+      access_write <= request_write;
+      access_address <= request_address;
+      access_wdata <= request_wdata;
+      access_strobe_full <= request_strobe_full;
+    end
+  end
+
+  // response code and read data, loaded as the access ends
+  always_comb begin
+    result_load = 1'b0;
+    result_resp = RESP_OKAY;
+    result_rdata = '0;
+    case (state)
+      DECODE: begin
+        if ((access_write && !access_strobe_full) || (tile_window && enable_set && rbist_running)) begin
+          result_load = 1'b1;
+          result_resp = RESP_SLVERR;
+        end
+        else if (!tile_window && !cluster_window) begin
+          result_load = 1'b1;
+          result_resp = RESP_DECERR;
+        end
+      end
+      TILE: begin
+        result_load = tile_rsp_valid;
+        result_resp = tile_rsp_resp;
+        result_rdata = tile_rsp_rdata;
+      end
+      REGISTER: begin
+        result_load = 1'b1;
+        result_resp = register_resp;
+        result_rdata = register_rdata;
+      end
+      default: ;
+    endcase
+  end
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (!rst_n || result_load),
+    .test_enable(test_mode),
+    .gclk       (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (!rst_n) begin
+      resp <= RESP_OKAY;
+      rdata <= '0;
+    end
+    else begin
+      resp <= result_resp;
+      rdata <= result_rdata;
     end
   end
 

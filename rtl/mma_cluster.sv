@@ -341,6 +341,7 @@ module mma_cluster
     .clk_ctl            (clk_ctl),
     .rst_n              (control_reset_n),
     .core_reset_n       (core_reset_n),
+    .test_mode          (test_mode),
     .awvalid            (ctl_awvalid),
     .awready            (ctl_awready),
     .awaddr             (ctl_awaddr),
@@ -372,6 +373,7 @@ module mma_cluster
   ctl_bridge u_bridge (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .test_mode          (test_mode),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),

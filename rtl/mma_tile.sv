@@ -112,6 +112,7 @@ module mma_tile
   tile_queue u_queue (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_mode    (test_mode),
     .dsp_valid    (dsp_valid),
     .dsp_source   (dsp_source),
     .dsp_data     (dsp_data),
@@ -231,6 +232,7 @@ module mma_tile
   result_out u_results (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_mode    (test_mode),
     .reserve      (issue && issue_last),
     .reserve_port (issue_queue),
     .reserve_token(issue_token),
@@ -260,6 +262,7 @@ module mma_tile
   tile_regs u_regs (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_mode    (test_mode),
     .cfg_req_valid(cfg_req_valid),
     .cfg_req_write(cfg_req_write),
     .cfg_req_addr (cfg_req_addr),

@@ -3,6 +3,7 @@ module result_out
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // entry reserved by a last-slice beat
   input  logic                   reserve,
@@ -54,6 +55,7 @@ module result_out
   logic [CREDIT_BITS-1:0] credits;
   logic                   credit_in;
   logic                   send;
+  logic                   send_clock;
   logic [RESULT_BITS-1:0] head_data;
   logic [1:0]             head_port;
   logic [SLOT_BITS-1:0]   head_slot;
@@ -82,19 +84,52 @@ module result_out
   assign meta_queue = describe_port;
   assign meta_token = describe_token;
 
-  always_ff @(posedge clk) begin
-    if (described) begin
-      entry_port[describe_pointer] <= describe_port;
-      entry_slot[describe_pointer] <= meta_slot + describe_group;
-      entry_tag[describe_pointer] <= meta_tag;
-      entry_last[describe_pointer] <= describe_last;
-    end
-  end
+  // Sums arrive in reservation order. An entry's description and its sums
+  // are written in different cycles, so each has its own clock gate.
+  for (genvar k = 0; k < RESULT_DEPTH; k++) begin : g_entry
+    logic                   describe_write;
+    logic                   data_write;
+    logic                   describe_clock;
+    logic                   data_clock;
+    logic [1:0]             stored_port;
+    logic [SLOT_BITS-1:0]   stored_slot;
+    logic [TAG_BITS-1:0]    stored_tag;
+    logic                   stored_last;
+    logic [RESULT_BITS-1:0] stored_data;
 
-  // sums arrive in reservation order
-  always_ff @(posedge clk) begin
-    if (result_valid)
-      entry_data[data_pointer] <= result;
+    assign describe_write = described && describe_pointer == PB'(k);
+    assign data_write = result_valid && data_pointer == PB'(k);
+
+    clock_gate u_describe_gate (
+      .clk        (clk),
+      .enable     (describe_write),
+      .test_enable(test_mode),
+      .gclk       (describe_clock)
+    );
+
+    clock_gate u_data_gate (
+      .clk        (clk),
+      .enable     (data_write),
+      .test_enable(test_mode),
+      .gclk       (data_clock)
+    );
+
+    always_ff @(posedge describe_clock) begin
+      stored_port <= describe_port;
+      stored_slot <= meta_slot + describe_group;
+      stored_tag <= meta_tag;
+      stored_last <= describe_last;
+    end
+
+    always_ff @(posedge data_clock) begin
+      stored_data <= result;
+    end
+
+    assign entry_port[k] = stored_port;
+    assign entry_slot[k] = stored_slot;
+    assign entry_tag[k] = stored_tag;
+    assign entry_last[k] = stored_last;
+    assign entry_data[k] = stored_data;
   end
 
   // pointers and counts
@@ -169,9 +204,15 @@ module result_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send)
-      res_data <= head_data;
+  clock_gate u_send_gate (
+    .clk        (clk),
+    .enable     (send),
+    .test_enable(test_mode),
+    .gclk       (send_clock)
+  );
+
+  always_ff @(posedge send_clock) begin
+    res_data <= head_data;
   end
 
 endmodule

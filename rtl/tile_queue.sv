@@ -3,6 +3,7 @@ module tile_queue
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
 
   // dispatch
   input  logic                     dsp_valid,
@@ -128,11 +129,30 @@ module tile_queue
     end
   end
 
-  // token metadata
-  always_ff @(posedge clk) begin
-    if (in_valid && in_first) begin
-      slot_base[in_source][token_pointer[in_source]] <= in_slot;
-      tag[in_source][token_pointer[in_source]] <= in_tag;
+  // token metadata, a clock gate for each entry
+  for (genvar q = 0; q < PORTS; q++) begin : g_meta_queue
+    for (genvar t = 0; t < QUEUE_DEPTH; t++) begin : g_meta_entry
+      logic                 meta_write;
+      logic                 meta_clock;
+      logic [SLOT_BITS-1:0] stored_slot;
+      logic [TAG_BITS-1:0]  stored_tag;
+
+      assign meta_write = in_valid && in_first && in_source == 2'(q) && token_pointer[q] == 6'(t);
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (meta_write),
+        .test_enable(test_mode),
+        .gclk       (meta_clock)
+      );
+
+      always_ff @(posedge meta_clock) begin
+        stored_slot <= in_slot;
+        stored_tag <= in_tag;
+      end
+
+      assign slot_base[q][t] = stored_slot;
+      assign tag[q][t] = stored_tag;
     end
   end
 

@@ -3,6 +3,7 @@ module tile_regs
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // configuration bus
   input  logic         cfg_req_valid,
@@ -49,6 +50,8 @@ module tile_regs
 
   logic        request;
   logic        request_write;
+  logic        request_clock;
+  logic        checked_clock;
   logic [15:0] request_address;
   logic [31:0] request_data;
   target_t     request_target;
@@ -82,12 +85,17 @@ module tile_regs
       request <= cfg_req_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_req_valid) begin
-      request_write <= cfg_req_write;
-      request_address <= cfg_req_addr;
-      request_data <= cfg_req_wdata;
-    end
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (cfg_req_valid),
+    .test_enable(test_mode),
+    .gclk       (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_write <= cfg_req_write;
+    request_address <= cfg_req_addr;
+    request_data <= cfg_req_wdata;
   end
 
   // decode
@@ -144,14 +152,19 @@ module tile_regs
       checked <= request;
   end
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      checked_write <= request_write;
-      checked_address <= request_address[12:2];
-      checked_data <= request_data;
-      checked_resp <= verdict;
-      checked_target <= request_target;
-    end
+  clock_gate u_checked_gate (
+    .clk        (clk),
+    .enable     (request),
+    .test_enable(test_mode),
+    .gclk       (checked_clock)
+  );
+
+  always_ff @(posedge checked_clock) begin
+    checked_write <= request_write;
+    checked_address <= request_address[12:2];
+    checked_data <= request_data;
+    checked_resp <= verdict;
+    checked_target <= request_target;
   end
 
   assign accepted = checked && checked_resp == RESP_OKAY;
@@ -165,7 +178,6 @@ module tile_regs
       slices <= 7'd1;
       groups <= 7'd1;
       batch <= 8'd1;
-      staging <= '0;
     end
     else begin
       enable <= enable_next;
@@ -175,18 +187,35 @@ module tile_regs
           TARGET_SLICES: slices <= checked_data[6:0];
           TARGET_GROUPS: groups <= checked_data[6:0];
           TARGET_BATCH:  batch <= checked_data[7:0];
-          TARGET_WEIGHT: begin
-            case (checked_address[3:2])
-              2'd0:    staging[31:0] <= checked_data;
-              2'd1:    staging[63:32] <= checked_data;
-              2'd2:    staging[95:64] <= checked_data;
-              default: ;
-            endcase
-          end
           default: ;
         endcase
       end
     end
+  end
+
+  // weight staging, a clock gate for each word, held open in reset
+  for (genvar w = 0; w < 3; w++) begin : g_staging
+    logic        staging_write;
+    logic        staging_clock;
+    logic [31:0] stored;
+
+    assign staging_write = !rst_n || (accepted && checked_write && checked_target == TARGET_WEIGHT && checked_address[3:2] == 2'(w));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (staging_write),
+      .test_enable(test_mode),
+      .gclk       (staging_clock)
+    );
+
+    always_ff @(posedge staging_clock) begin
+      if (!rst_n)
+        stored <= '0;
+      else
+        stored <= checked_data;
+    end
+
+    assign staging[32*w +: 32] = stored;
   end
 
   assign bist_start = accepted && checked_write && checked_target == TARGET_BIST && checked_data[0];

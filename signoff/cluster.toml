@@ -97,3 +97,8 @@ gds = "build/tile/final.gds"
 # one signal one at a time; the layout views, which the cluster's synthesis
 # and layout read, are those of release 1.0
 lib = { slow = "build/tile/views/mma_tile_slow.lib", typical = "build/tile/views/mma_tile_typical.lib", fast = "build/tile/views/mma_tile_fast.lib" }
+
+# virus power with the clock gates of release 2.0, 6% below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 692.4

@@ -61,3 +61,9 @@ workload = "test=virus,seed=4"
 # the steady stream only, not the weight loading before it
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# Virus power with the clock gates of release 2.0: the cluster's goal, less
+# the spine's own power, over eight tiles.
+[[goal]]
+figure = "power_mw"
+max = 73.5
