@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/power.mk
 -include flow/bist_diagnosis.mk
+-include flow/lockstep.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
