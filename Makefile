@@ -40,7 +40,8 @@ RTL := $(wildcard rtl/*.sv)
 CI_LANE_CLUSTER := function-cluster
 CI_LANE_TILE := function-tile check-latency check-latency-fault check-virus-rates check-virus-rates-fault \
   check-tile-xprop check-tile-xprop-fault check-tile-xprop-bits-fault check-cluster-xprop check-cluster-xprop-fault \
-  check-cluster-xprop-bits-fault check-md-bist-rtl check-md-bist-rtl-fault check-lockstep check-lockstep-fault
+  check-cluster-xprop-bits-fault check-md-bist-rtl check-md-bist-rtl-fault check-md-control-reset \
+  check-md-control-reset-fault check-lockstep check-lockstep-fault
 CI_LANE_LAYOUT := tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
   check-tile-slvt check-slvt-fault check-handoff-liberty-tile check-handoff-liberty-tile-fault
 CI_STEPS := $(CI_LANE_CLUSTER) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
@@ -71,7 +72,8 @@ SIGNOFF_LANE_TILE := signoff-tile check-latency check-virus-rates check-tile-xpr
   check-tile-slvt check-cluster-slvt check-cluster-channels check-tile-skew check-cluster-skew \
   check-tile-scan check-tile-scan-fault check-cluster-scan check-cluster-scan-fault check-flat-timing \
   check-bist-netlist check-bist-netlist-fault check-md-bist-rtl check-md-bist-rtl-fault \
-  check-md-bist-netlist check-md-bist-netlist-fault check-lockstep check-lockstep-fault
+  check-md-bist-netlist check-md-bist-netlist-fault check-md-control-reset check-md-control-reset-fault check-md-control-cut \
+  check-lockstep check-lockstep-fault
 SIGNOFF_LOGS := build/signoff-lanes
 .PHONY: signoff signoff-tile signoff-cluster run-steps
 signoff:

@@ -268,7 +268,8 @@ reached the core domain completes there, so a write in flight takes effect,
 and its response is discarded. After the control domain leaves reset, the
 ready signals stay low until the core domain has no access outstanding. No
 later access receives the response of an earlier one. Tile and cluster
-registers keep their values.
+registers keep their values, and a march test that is running goes on to
+its end.
 
 When ``rst_n`` is asserted while an access is outstanding in the core
 domain, the control side ends it with SLVERR and read data zero, whether or
@@ -438,6 +439,10 @@ half of the word.
 
 In release 1.0 bits 9:4 read as zero.
 
+A reset of the control domain alone neither stops a running test nor
+clears its bits. After the control domain has left reset, ``STATUS`` reads
+as it would have without that reset.
+
 Cluster registers
 ~~~~~~~~~~~~~~~~~
 
@@ -476,9 +481,13 @@ reorder SRAM of port ``p`` that holds half ``h`` of the result word (half
 The eight bits are loaded with ``FAILED`` when the test finishes, so they
 change only when ``DONE`` is set, and ``FAILED`` is their OR. They are
 cleared when the next test starts and by ``rst_n``. In release 1.0 bits
-10:3 read as zero. An error bit is set in
-the cycle after the faulty beat is granted, so an error and a clearing write
-that meet in one cycle leave the bit set.
+10:3 read as zero. A reset of the control domain alone neither stops a
+running test nor clears ``DONE``, ``FAILED`` or bits 10:3, and after the
+control domain has left reset ``RBIST`` reads as it would have without that
+reset.
+
+An error bit is set in the cycle after the faulty beat is granted, so an
+error and a clearing write that meet in one cycle leave the bit set.
 
 Test ports
 ----------

@@ -4,6 +4,7 @@
 # every failure bit clear.
 
 .PHONY: check-md-bist-rtl check-md-bist-rtl-fault check-md-bist-netlist check-md-bist-netlist-fault
+.PHONY: check-md-control-reset check-md-control-reset-fault
 
 MD_CHECKS := build/md_tests
 MD_NETLIST := $(MD_CHECKS)/bist_netlist
@@ -74,6 +75,59 @@ check-md-bist-rtl-fault: $(MD_CHECKS)/models.done
 	grep -E '^FAIL  md_reset_0  tile 0 STATUS reads 0x00000019 with response 00 after the core reset, 0x00000001 expected$$' \
 	  $(MD_CHECKS)/rtl_fault_no_reset.log
 	test "$$(grep -c '^FAIL  md_reset_[0-7]  ' $(MD_CHECKS)/rtl_fault_no_reset.log)" = 8
+
+# The control reset alone, after a march with faults and twice within one,
+# each time cutting a read: the failure bits, and apart from them whether a
+# cut read is answered while the reset is asserted.
+.PHONY: check-md-control-cut
+$(MD_CHECKS)/control_reset.log: $(MD_CHECKS)/models.done $(call content,$(RTL) tests/march_diagnosis_tb.sv tests/march_diagnosis_rtl.f)
+	( $(call md_march,tests/march_diagnosis_rtl.f,$@.part,+rounds= +control_reset_round) ) || true
+	grep -q '^summary  march_diagnosis  ' $@.part
+	mv $@.part $@
+
+check-md-control-reset: $(MD_CHECKS)/control_reset.log
+	grep -h -E '^(pass|FAIL)  md_control_(kept|march)_' $<
+	! grep -q -E '^FAIL  md_control_(kept|march)_' $<
+	test "$$(grep -c '^pass  md_control_kept_' $<)" = 9
+	test "$$(grep -c '^pass  md_control_march_' $<)" = 9
+
+check-md-control-cut: $(MD_CHECKS)/control_reset.log
+	grep -h -E '^(pass|FAIL)  md_control_cut_' $<
+	test "$$(grep -c '^pass  md_control_cut_' $<)" = 2
+
+# The control reset also clears the tile's bits, the reorder bits once
+# loaded, or the reorder bits while the test runs. No port carries that
+# reset into these modules, so the copies name it from the cluster above.
+# The last case keeps the slave's state, request and read response through
+# the control reset alone, so that a cut read is answered after it.
+MD_CONTROL_TILE := 's/sram_failed <= sram_failed | mismatch;/sram_failed <= mma_cluster.control_reset_n ? sram_failed | mismatch : 6\x27b0;/'
+MD_CONTROL_LOADED := 's/slots_free_seen <= slots_free;/slots_free_seen <= slots_free; if (!mma_cluster.control_reset_n) rbist_sram_fault <= \x270;/'
+MD_CONTROL_RUNNING := 's/failed <= failed | mismatch;/failed <= mma_cluster.control_reset_n ? failed | mismatch : \x270;/'
+MD_CONTROL_ANSWERED := '/if (!rst_n) begin/,/end/ { s/state <= IDLE;/state <= core_reset_n ? state : IDLE;/; s/request <= 1.b0;/request <= core_reset_n \&\& request;/; s/rvalid <= 1.b0;/rvalid <= core_reset_n \&\& rvalid;/; }'
+
+check-md-control-reset-fault: $(MD_CHECKS)/models.done
+	$(call md_rtl_fault,control_tile,mbist.sv,$(MD_CONTROL_TILE),+rounds= +control_reset_round)
+	grep -E '^FAIL  md_control_kept_0  tile 0 STATUS reads 0x00000005 with response 00 after the control reset, 0x0000001d expected$$' \
+	  $(MD_CHECKS)/rtl_fault_control_tile.log
+	test "$$(grep -c -E '^FAIL  md_control_kept_[0-7]  tile [0-7] STATUS reads 0x00000005 ' $(MD_CHECKS)/rtl_fault_control_tile.log)" = 8
+	grep -E '^FAIL  md_control_march_0  bit 0 of word 100 stuck at 0, march of tile 0: tile 0 STATUS reads 0x00000002 with response 00 before DONE, [0-9]+ cycles after the start, 0x0000002a expected$$' \
+	  $(MD_CHECKS)/rtl_fault_control_tile.log
+	grep -E '^FAIL  md_control_march_1  bit 63 of word 103 stuck at 0, march of tile 1: tile 1 STATUS reads 0x00000005 at DONE, [0-9]+ cycles after the start, 0x0000004d expected$$' \
+	  $(MD_CHECKS)/rtl_fault_control_tile.log
+	test "$$(grep -c -E '^FAIL  md_control_march_[0-7]  .*: tile [0-7] STATUS reads 0x0000000(2 with response 00 before|5 at) DONE, ' $(MD_CHECKS)/rtl_fault_control_tile.log)" = 8
+	test "$$(grep -c -E '^FAIL  md_control_(kept|march)_' $(MD_CHECKS)/rtl_fault_control_tile.log)" = 16
+	$(call md_rtl_fault,control_loaded,cluster_regs.sv,$(MD_CONTROL_LOADED),+rounds= +control_reset_round)
+	grep -E '^FAIL  md_control_kept_8  RBIST reads 0x00000002 with response 00 after the control reset, 0x0000000e expected$$' \
+	  $(MD_CHECKS)/rtl_fault_control_loaded.log
+	test "$$(grep -c -E '^FAIL  md_control_(kept|march)_' $(MD_CHECKS)/rtl_fault_control_loaded.log)" = 1
+	$(call md_rtl_fault,control_running,reorder_bist.sv,$(MD_CONTROL_RUNNING),+rounds= +control_reset_round)
+	grep -E '^FAIL  md_control_march_8  bit 0 of word 50 stuck at 0, reorder march: RBIST reads 0x00000002 at DONE, [0-9]+ cycles after the start, 0x00000016 expected$$' \
+	  $(MD_CHECKS)/rtl_fault_control_running.log
+	test "$$(grep -c -E '^FAIL  md_control_(kept|march)_' $(MD_CHECKS)/rtl_fault_control_running.log)" = 1
+	$(call md_rtl_fault,control_answered,ctl_axil.sv,$(MD_CONTROL_ANSWERED),+rounds= +control_reset_round)
+	grep -E '^FAIL  md_control_cut_second  a read of tile 7 STATUS cut by the control reset: rvalid 1, bvalid 0, rdata 0x0000004a [0-9]+ clk cycles after rst_ctl_n fell, with rst_ctl_n 1, ' \
+	  $(MD_CHECKS)/rtl_fault_control_answered.log
+	test "$$(grep -c -E '^FAIL  md_control_(kept|march)_' $(MD_CHECKS)/rtl_fault_control_answered.log)" = 0
 
 # The netlists' names and checksums, rewritten only when they change, so
 # that other MD_BIST_*_NETLIST files are copied again.

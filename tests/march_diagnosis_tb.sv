@@ -16,6 +16,15 @@ module march_diagnosis_tb;
   localparam int REORDER_MARCH_LIMIT = 1024;
   localparam int HANDSHAKE_LIMIT = 200;
 
+  // the shortest control reset pulse, and the clk_ctl cycles after which
+  // the control domain has left reset
+  localparam int CONTROL_RESET_PULSE = 4;
+  localparam int CONTROL_RESET_EXIT = 4;
+
+  // march C- reads a word expected as ones twice, in its third and fifth
+  // element, so a bit stuck at 0 gives two wrong words and no more
+  localparam int STUCK_ZERO_WRONG_READS = 2;
+
   localparam logic [19:0] STATUS = 20'h02004;
   localparam logic [19:0] BIST = 20'h02014;
   localparam logic [19:0] RBIST = 20'h80004;
@@ -64,6 +73,12 @@ module march_diagnosis_tb;
   string  found [ENGINES];
   int     passes;
   int     failures;
+  longint started_at [ENGINES];
+  string  reset_text [ENGINES];
+  bit     response_barred;
+  int     stray_responses;
+  string  stray_text;
+  longint reset_asserted;
 
   // clk at 1 GHz, clk_ctl at half of it with rising edges aligned
   initial begin
@@ -78,6 +93,19 @@ module march_diagnosis_tb;
 
   always @(posedge clk)
     cycle++;
+
+  // no response may follow a read cut by the control reset, up to the
+  // address of the next read
+  always @(posedge clk_ctl) begin
+    if (response_barred && (ctl_rvalid !== 1'b0 || ctl_bvalid !== 1'b0)) begin
+      if (stray_responses == 0)
+        stray_text = $sformatf("rvalid %b, bvalid %b, rdata 0x%08h %0d clk cycles after rst_ctl_n fell, with rst_ctl_n %b", ctl_rvalid,
+                               ctl_bvalid, ctl_rdata, cycle - reset_asserted, rst_ctl_n);
+      stray_responses++;
+    end
+    if (ctl_arvalid && ctl_arready === 1'b1)
+      response_barred = 1'b0;
+  end
 
   initial begin
     longint limit;
@@ -491,6 +519,198 @@ module march_diagnosis_tb;
     end
   endtask
 
+  // rst_ctl_n alone for the shortest pulse, from a falling edge of clk until
+  // the control domain has left reset
+  task automatic control_reset_pulse();
+    rst_ctl_n = 1'b0;
+    repeat (CONTROL_RESET_PULSE)
+      @(posedge clk_ctl);
+    @(negedge clk);
+    rst_ctl_n = 1'b1;
+    repeat (CONTROL_RESET_EXIT)
+      @(posedge clk_ctl);
+  endtask
+
+  // the planted SRAM has been written but not every word has seen all ten steps
+  function automatic bit mid_march(int engine);
+    int id;
+    id = sram_id[engine][planted[engine]];
+    return writes[id] > 0 && complete_words[id] < words[id];
+  endfunction
+
+  task automatic wait_wrong_reads(int engine);
+    longint limit;
+    int     id;
+    id = sram_id[engine][planted[engine]];
+    limit = started_at[engine] + (engine == REORDER ? REORDER_MARCH_LIMIT : TILE_MARCH_LIMIT);
+    while (wrong_reads[id] < STUCK_ZERO_WRONG_READS && cycle < limit)
+      @(negedge clk);
+    if (wrong_reads[id] < STUCK_ZERO_WRONG_READS)
+      fail_engine(engine, $sformatf("%0d of %0d wrong words read at %s in %0d cycles", wrong_reads[id], STUCK_ZERO_WRONG_READS,
+                                    sram_path(engine, planted[engine]), cycle - started_at[engine]));
+  endtask
+
+  // The control reset falls after the address of a read of the reader's
+  // register has been taken and before its response, and must fall within
+  // the march of every chosen engine.
+  task automatic cut_by_control_reset(bit [ENGINES-1:0] engines, int reader, string label);
+    bit [ENGINES-1:0] marching;
+    int               waited;
+    @(negedge clk);
+    ctl_arvalid = 1'b1;
+    ctl_araddr = status_address(reader);
+    waited = 0;
+    do begin
+      @(posedge clk_ctl);
+      if (++waited > HANDSHAKE_LIMIT)
+        handshake_timeout("read address handshake", status_address(reader));
+    end while (ctl_arready !== 1'b1);
+    @(negedge clk);
+    ctl_arvalid = 1'b0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      marching[engine] = mid_march(engine);
+    reset_asserted = cycle;
+    stray_responses = 0;
+    response_barred = 1'b1;
+    control_reset_pulse();
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (engines[engine]) begin
+        if (!(marching[engine] && mid_march(engine)))
+          fail_engine(engine, $sformatf("the %s control reset, %0d to %0d cycles after the start, fell outside the march of %s", label,
+                                        reset_asserted - started_at[engine], cycle - started_at[engine], sram_path(engine, planted[engine])));
+        else
+          reset_text[engine] = {reset_text[engine], $sformatf("%s control reset %0d to %0d cycles after the start, ", label,
+                                                              reset_asserted - started_at[engine], cycle - started_at[engine])};
+      end
+  endtask
+
+  // the cut read's response is discarded, and so no response is seen before
+  // the next read's address is taken
+  task automatic check_stray(int reader, string label);
+    if (response_barred) begin
+      $display("FAIL  md_control_cut_%s  no read followed the control reset that cut a read of %s", label, register_name(reader));
+      failures++;
+    end
+    else if (stray_responses > 0) begin
+      $display("FAIL  md_control_cut_%s  a read of %s cut by the control reset: %s, and %0d such cycles before the next read", label,
+               register_name(reader), stray_text, stray_responses);
+      failures++;
+    end
+    else begin
+      $display("pass  md_control_cut_%s  a read of %s cut by the control reset: no response before the next read", label,
+               register_name(reader));
+      passes++;
+    end
+  endtask
+
+  // The bits that a march with faults left set, once read, are kept by the
+  // control reset alone, which starts no SRAM access.
+  task automatic control_kept_round();
+    bit [ENGINES-1:0] engines;
+    string            fault_text [ENGINES];
+    logic [31:0]      value;
+    logic [1:0]       resp;
+    logic [31:0]      expected;
+    int               accesses;
+
+    plant_round(0, engines, fault_text);
+    march(engines);
+    remove_faults();
+    restart();
+    @(negedge clk);
+    control_reset_pulse();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (problem[engine] != "") begin
+        $display("FAIL  md_control_kept_%0d  %s before the control reset: %s", engine, engine_name(engine), problem[engine]);
+        failures++;
+        continue;
+      end
+      expected = done_value(engine, planted[engine]);
+      read_register(status_address(engine), value, resp);
+      accesses = 0;
+      for (int sram = 0; sram < srams_of(engine); sram++)
+        accesses += reads[sram_id[engine][sram]] + writes[sram_id[engine][sram]];
+      if (resp !== OKAY || value !== expected) begin
+        $display("FAIL  md_control_kept_%0d  %s reads 0x%08h with response %b after the control reset, 0x%08h expected", engine,
+                 register_name(engine), value, resp, expected);
+        failures++;
+      end
+      else if (accesses > 0) begin
+        $display("FAIL  md_control_kept_%0d  %0d SRAM accesses of the %s after the control reset, none expected", engine, accesses,
+                 engine_name(engine));
+        failures++;
+      end
+      else begin
+        $display("pass  md_control_kept_%0d  %s, then the control reset alone: %s reads 0x%08h", engine, found[engine],
+                 register_name(engine), value);
+        passes++;
+      end
+    end
+  endtask
+
+  // A march with bits stuck at 0, so that each planted SRAM has given all
+  // its wrong words before the second reset. The first control reset cuts
+  // an RBIST read while every march runs, after the reorder march has read
+  // its wrong words. The second cuts a STATUS read after every tile has
+  // read its wrong words and shown its bits. Every march must go on to
+  // DONE with exactly the planted SRAMs' bits.
+  task automatic control_march_round();
+    string fault_text [ENGINES];
+    int    word;
+    int    bit_index;
+
+    remove_faults();
+    restart();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      problem[engine] = "";
+      found[engine] = "";
+      reset_text[engine] = "";
+      planted[engine] = engine == REORDER ? 1 : (engine + 1) % TILE_SRAMS;
+      word = engine == REORDER ? 50 : 100 + 3 * engine;
+      bit_index = engine % 2 == 0 ? 0 : bits_of(planted[engine]) - 1;
+      plant(sram_id[engine][planted[engine]], word, bit_index, 1'b0);
+      fault_text[engine] = $sformatf("bit %0d of word %0d stuck at 0", bit_index, word);
+    end
+
+    start_march(REORDER);
+    started_at[REORDER] = cycle;
+    for (int engine = 0; engine < TILES; engine++) begin
+      start_march(engine);
+      started_at[engine] = cycle;
+    end
+
+    wait_wrong_reads(REORDER);
+    cut_by_control_reset('1, REORDER, "first");
+    poll_done(REORDER, running_value(REORDER, planted[REORDER]), done_value(REORDER, planted[REORDER]), started_at[REORDER]);
+    check_stray(REORDER, "first");
+    check_pins(REORDER);
+
+    for (int engine = 0; engine < TILES; engine++) begin
+      wait_wrong_reads(engine);
+      @(negedge clk);
+      expect_status(engine, running_value(engine, planted[engine]), "after its wrong words");
+    end
+    cut_by_control_reset({1'b0, {TILES{1'b1}}}, TILES - 1, "second");
+    for (int engine = 0; engine < TILES; engine++) begin
+      poll_done(engine, running_value(engine, planted[engine]), done_value(engine, planted[engine]), started_at[engine]);
+      if (engine == 0)
+        check_stray(TILES - 1, "second");
+      check_pins(engine);
+    end
+
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (problem[engine] != "") begin
+        $display("FAIL  md_control_march_%0d  %s, %s: %s", engine, fault_text[engine], engine_name(engine), problem[engine]);
+        failures++;
+      end
+      else begin
+        $display("pass  md_control_march_%0d  %s, %s, %s%s", engine, fault_text[engine], engine_name(engine), reset_text[engine],
+                 found[engine]);
+        passes++;
+      end
+    remove_faults();
+  endtask
+
   initial begin
     string rounds;
     int    round;
@@ -538,6 +758,11 @@ module march_diagnosis_tb;
     if ($test$plusargs("reset_round")) begin
       reset_round();
       expected_passes += ENGINES;
+    end
+    if ($test$plusargs("control_reset_round")) begin
+      control_kept_round();
+      control_march_round();
+      expected_passes += 2 * ENGINES + 2;
     end
     observing = 1'b0;
 
