@@ -187,3 +187,11 @@ check-cluster-xprop-bits-fault:
 	$(call remove_bits_reset,cluster_regs.sv,rbist_sram_fault,$(CHECKS)/xprop/cluster_fault)
 	! ( $(call simulate,tests/cases/xcheck_cluster_fault.f,xcheck_cluster_tb,$(CHECKS)/xprop/cluster_bits_fault.log,+read_rbist) )
 	grep "^FAIL  cluster_xprop_ctl_rdata  unknown " $(CHECKS)/xprop/cluster_bits_fault.log
+
+# clock buffers, inverters and gates of each level's final layout, and the
+# gates' distance from what they drive (from the tree and final stages)
+.PHONY: report-clock-trees
+report-clock-trees:
+	$(PYTHON) scripts/clock_tree_figures.py tile build/tile/final.def
+	$(PYTHON) scripts/clock_tree_figures.py cluster $(CLUSTER_LAYOUT)
+	grep -h "^clock gates" build/tile/5_dplace.gates.txt build/tile/final.gates.txt build/cluster/5_dplace.gates.txt build/cluster/final.gates.txt

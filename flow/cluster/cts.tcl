@@ -9,6 +9,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set block [ord::get_db_block]
+report_clock_gates $results/5_dplace.gates.txt
 
 # The tree builder puts SRAMs on the tree of the tiles, which runs ahead of
 # the registers by the tiles' own insertion delay. So the reorder SRAMs'

@@ -40,6 +40,7 @@ foreach corner {slow fast} {
     [mean_clock_arrival clk $corner] [mean_clock_arrival clk_ctl $corner]]
 }
 report_clock_skew -digits 1 > $results/final.skew.txt
+report_clock_gates $results/final.gates.txt
 report_checks -path_delay max -group_path_count 20 -format end > $results/final.ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $results/final.paths.txt
 report_checks -path_delay min -group_path_count 5 > $results/final.hold.txt

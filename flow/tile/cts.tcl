@@ -6,6 +6,7 @@ load_stage 5_dplace $min_routing_layer $max_routing_layer
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+report_clock_gates $results/5_dplace.gates.txt
 
 # one tree from the clock pin to every register, clock gate and SRAM
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
