@@ -161,7 +161,7 @@ $(TILE)/4_gplace.odb: $(TILE)/3_pdn.odb $(call content,flow/tile/global_place.tc
 $(TILE)/5_dplace.odb: $(TILE)/4_gplace.odb $(call content,flow/tile/detail_place.tcl $(TILE_COMMON))
 	$(TILE_ENV) $(call layout,flow/tile/detail_place.tcl,$(TILE)/5_dplace.log)
 
-$(TILE)/6_cts.odb: $(TILE)/5_dplace.odb $(call content,flow/tile/cts.tcl $(TILE_COMMON))
+$(TILE)/6_cts.odb: $(TILE)/5_dplace.odb $(call content,flow/tile/cts.tcl flow/common/clock_gates.tcl $(TILE_COMMON))
 	$(TILE_ENV) $(call layout,flow/tile/cts.tcl,$(TILE)/6_cts.log)
 
 $(TILE)/7_groute.odb: $(TILE)/6_cts.odb $(call content,flow/tile/global_route.tcl $(TILE_COMMON))
@@ -173,7 +173,7 @@ $(TILE)/8_route.odb: $(TILE)/7_groute.odb $(call content,flow/tile/detail_route.
 $(TILE)/9_eco.odb: $(TILE)/8_route.odb $(call content,flow/tile/eco.tcl $(TILE_COMMON))
 	$(TILE_ENV) $(call layout,flow/tile/eco.tcl,$(TILE)/9_eco.log)
 
-$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/mma_tile.spef &: $(TILE)/9_eco.odb $(call content,flow/tile/final.tcl $(TILE_COMMON))
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/mma_tile.spef &: $(TILE)/9_eco.odb $(call content,flow/tile/final.tcl flow/common/clock_gates.tcl $(TILE_COMMON))
 	$(TILE_ENV) $(call layout,flow/tile/final.tcl,$(TILE)/final.log)
 
 # the cells' and SRAMs' layouts merged under the routed tile

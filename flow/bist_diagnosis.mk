@@ -80,7 +80,7 @@ check-md-bist-rtl-fault: $(MD_CHECKS)/models.done
 # each time cutting a read: the failure bits, and apart from them whether a
 # cut read is answered while the reset is asserted.
 .PHONY: check-md-control-cut
-$(MD_CHECKS)/control_reset.log: $(MD_CHECKS)/models.done $(call content,$(RTL) tests/march_diagnosis_tb.sv tests/march_diagnosis_rtl.f)
+$(MD_CHECKS)/control_reset.log: $(MD_CHECKS)/models.done $(call content,$(wildcard rtl/*.sv) tests/march_diagnosis_tb.sv tests/march_diagnosis_rtl.f)
 	( $(call md_march,tests/march_diagnosis_rtl.f,$@.part,+rounds= +control_reset_round) ) || true
 	grep -q '^summary  march_diagnosis  ' $@.part
 	mv $@.part $@

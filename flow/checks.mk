@@ -194,4 +194,4 @@ check-cluster-xprop-bits-fault:
 report-clock-trees:
 	$(PYTHON) scripts/clock_tree_figures.py tile build/tile/final.def
 	$(PYTHON) scripts/clock_tree_figures.py cluster $(CLUSTER_LAYOUT)
-	grep -h "^clock gates" build/tile/5_dplace.gates.txt build/tile/final.gates.txt build/cluster/5_dplace.gates.txt build/cluster/final.gates.txt
+	grep -H "^clock gates" build/tile/5_dplace.gates.txt build/tile/6_cts.gates.txt build/tile/final.gates.txt build/cluster/5_dplace.gates.txt build/cluster/6_cts.gates.txt build/cluster/final.gates.txt

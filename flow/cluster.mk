@@ -70,7 +70,7 @@ $(CLUSTER)/4_gplace.odb: $(CLUSTER)/3_pdn.odb $(call content,flow/cluster/global
 $(CLUSTER)/5_dplace.odb: $(CLUSTER)/4_gplace.odb $(call content,flow/cluster/detail_place.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/detail_place.tcl,$(CLUSTER)/5_dplace.log)
 
-$(CLUSTER)/6_cts.odb: $(CLUSTER)/5_dplace.odb $(call content,flow/cluster/cts.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
+$(CLUSTER)/6_cts.odb: $(CLUSTER)/5_dplace.odb $(call content,flow/cluster/cts.tcl flow/common/checks.tcl flow/common/clock_gates.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/cts.tcl,$(CLUSTER)/6_cts.log)
 
 $(CLUSTER)/7_groute.odb: $(CLUSTER)/6_cts.odb $(call content,flow/cluster/global_route.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
@@ -82,7 +82,7 @@ $(CLUSTER)/8_route.odb: $(CLUSTER)/7_groute.odb $(call content,flow/cluster/deta
 $(CLUSTER)/9_eco.odb: $(CLUSTER)/8_route.odb $(call content,flow/cluster/eco.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/eco.tcl,$(CLUSTER)/9_eco.log)
 
-$(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v &: $(CLUSTER)/9_eco.odb $(call content,flow/cluster/final.tcl flow/common/checks.tcl $(CLUSTER_SCRIPTS))
+$(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.v &: $(CLUSTER)/9_eco.odb $(call content,flow/cluster/final.tcl flow/common/checks.tcl flow/common/clock_gates.tcl $(CLUSTER_SCRIPTS))
 	$(CLUSTER_ENV) $(call layout,flow/cluster/final.tcl,$(CLUSTER)/final.log)
 
 # the cells', the SRAMs' and the tile's layouts merged under the routed cluster

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/clock_gates.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/5_dplace.odb
 read_sdc $::env(CLUSTER_SDC)
@@ -10,6 +11,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set block [ord::get_db_block]
 report_clock_gates $results/5_dplace.gates.txt
+
+# the gates of the control port's registers beside them
+place_clock_gates {u_axil.* u_bridge.*}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_gates $results/6_cts.gates.txt
 
 # The tree builder puts SRAMs on the tree of the tiles, which runs ahead of
 # the registers by the tiles' own insertion delay. So the reorder SRAMs'

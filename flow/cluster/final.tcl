@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/clock_gates.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/9_eco.odb
 source $platform/setRC.tcl

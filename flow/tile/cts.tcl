@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/clock_gates.tcl
 source flow/tile/settings.tcl
 
 load_stage 5_dplace $min_routing_layer $max_routing_layer
@@ -7,6 +8,13 @@ set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_clock_gates $results/5_dplace.gates.txt
+
+# the gates of the storage beside their registers
+place_clock_gates {u_queue.* u_results.* u_regs.*}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_gates $results/6_cts.gates.txt
 
 # one tree from the clock pin to every register, clock gate and SRAM
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/clock_gates.tcl
 source flow/tile/settings.tcl
 
 set ::clock_tree_built 1
