@@ -1,0 +1,2 @@
+-f tb/bench.f
+tests/gate_rates_tb.sv
