@@ -4,7 +4,7 @@
 # writes from git.
 
 LOCKSTEP := build/lockstep
-LOCKSTEP_MODULES := tile_queue result_out tile_regs ctl_axil ctl_bridge
+LOCKSTEP_MODULES := tile_queue result_out tile_regs ctl_axil ctl_bridge tile_seq dispatch
 
 .PHONY: check-lockstep check-lockstep-fault lockstep-references $(LOCKSTEP_MODULES:%=lockstep-%)
 

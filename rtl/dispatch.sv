@@ -3,6 +3,7 @@ module dispatch
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_mode,
 
   // head beats of the ingress buffers
   input  logic [PORTS-1:0]                    head_valid,
@@ -78,22 +79,54 @@ module dispatch
 
   // copies of ENABLE, SLICES and GROUPS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       enable <= '0;
-      for (int tile = 0; tile < TILES; tile++) begin
-        slices[tile] <= 7'd1;
-        groups[tile] <= 7'd1;
-      end
-    end
-    else if (copy_write && copy_field == FIELD_ENABLE) begin
+    else if (copy_write && copy_field == FIELD_ENABLE)
       enable[copy_tile] <= copy_value[0];
+  end
+
+  // SLICES and GROUPS of each tile, a clock gate each, held open in reset
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_copy
+    logic       slices_write;
+    logic       groups_write;
+    logic       slices_clock;
+    logic       groups_clock;
+    logic [6:0] stored_slices;
+    logic [6:0] stored_groups;
+
+    assign slices_write = !rst_n || (copy_write && copy_field == FIELD_SLICES && copy_tile == 3'(tile));
+    assign groups_write = !rst_n || (copy_write && copy_field == FIELD_GROUPS && copy_tile == 3'(tile));
+
+    clock_gate u_slices_gate (
+      .clk        (clk),
+      .enable     (slices_write),
+      .test_enable(test_mode),
+      .gclk       (slices_clock)
+    );
+
+    clock_gate u_groups_gate (
+      .clk        (clk),
+      .enable     (groups_write),
+      .test_enable(test_mode),
+      .gclk       (groups_clock)
+    );
+
+    always_ff @(posedge slices_clock) begin
+      if (!rst_n)
+        stored_slices <= 7'd1;
+      else
+        stored_slices <= copy_value;
     end
-    else if (copy_write && copy_field == FIELD_SLICES) begin
-      slices[copy_tile] <= copy_value;
+
+    always_ff @(posedge groups_clock) begin
+      if (!rst_n)
+        stored_groups <= 7'd1;
+      else
+        stored_groups <= copy_value;
     end
-    else if (copy_write && copy_field == FIELD_GROUPS) begin
-      groups[copy_tile] <= copy_value;
-    end
+
+    assign slices[tile] = stored_slices;
+    assign groups[tile] = stored_groups;
   end
 
   // frees from the east end and from the tiles, through the middle

@@ -273,6 +273,7 @@ module mma_cluster
   dispatch u_dispatch (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_expert     (head_expert),

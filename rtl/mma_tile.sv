@@ -149,6 +149,7 @@ module mma_tile
   tile_seq u_seq (
     .clk             (clk),
     .rst_n           (reset_n),
+    .test_mode       (test_mode),
     .slices          (slices),
     .groups          (groups),
     .batch           (batch),

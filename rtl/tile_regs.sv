@@ -52,6 +52,7 @@ module tile_regs
   logic        request_write;
   logic        request_clock;
   logic        checked_clock;
+  logic        response_clock;
   logic [15:0] request_address;
   logic [31:0] request_data;
   target_t     request_target;
@@ -260,21 +261,32 @@ module tile_regs
 
   // response
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cfg_rsp_valid <= 1'b0;
+    else
+      cfg_rsp_valid <= (checked && !weight_read) || read_pending;
+  end
+
+  // response code and data, a clock gate held open in reset
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (!rst_n || read_pending || checked),
+    .test_enable(test_mode),
+    .gclk       (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (!rst_n) begin
       cfg_rsp_resp <= RESP_OKAY;
       cfg_rsp_rdata <= '0;
     end
+    else if (read_pending) begin
+      cfg_rsp_resp <= RESP_OKAY;
+      cfg_rsp_rdata <= weight_word;
+    end
     else begin
-      cfg_rsp_valid <= (checked && !weight_read) || read_pending;
-      if (read_pending) begin
-        cfg_rsp_resp <= RESP_OKAY;
-        cfg_rsp_rdata <= weight_word;
-      end
-      else if (checked) begin
-        cfg_rsp_resp <= checked_resp;
-        cfg_rsp_rdata <= accepted && !checked_write ? register_value : '0;
-      end
+      cfg_rsp_resp <= checked_resp;
+      cfg_rsp_rdata <= accepted && !checked_write ? register_value : '0;
     end
   end
 

@@ -3,6 +3,7 @@ module tile_seq
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   // configuration
   input  logic [6:0]            slices,
@@ -103,8 +104,6 @@ module tile_seq
     if (!rst_n) begin
       active <= 1'b0;
       served <= '0;
-      beat_heads <= '0;
-      token_heads <= '0;
     end
     else begin
       if (start)
@@ -114,12 +113,38 @@ module tile_seq
 
       if (start)
         served <= pick;
+    end
+  end
 
-      if (finish) begin
-        beat_heads[queue] <= beat + 6'd1;
-        token_heads[queue] <= pointer + 6'd1;
+  // heads of each queue, a clock gate each, held open in reset
+  for (genvar q = 0; q < PORTS; q++) begin : g_heads
+    logic       head_write;
+    logic       head_clock;
+    logic [5:0] stored_beat;
+    logic [5:0] stored_token;
+
+    assign head_write = !rst_n || (finish && queue == 2'(q));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (head_write),
+      .test_enable(test_mode),
+      .gclk       (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (!rst_n) begin
+        stored_beat <= '0;
+        stored_token <= '0;
+      end
+      else begin
+        stored_beat <= beat + 6'd1;
+        stored_token <= pointer + 6'd1;
       end
     end
+
+    assign beat_heads[q] = stored_beat;
+    assign token_heads[q] = stored_token;
   end
 
   // loop over groups, slices and tokens

@@ -4,7 +4,7 @@ set -euo pipefail
 
 release=b4692f4
 output=${1:-tests/lockstep}
-modules="tile_queue result_out tile_regs ctl_axil ctl_bridge"
+modules="tile_queue result_out tile_regs ctl_axil ctl_bridge tile_seq dispatch"
 
 tree=$(mktemp -d)
 trap 'rm -rf "$tree"' EXIT

@@ -55,6 +55,7 @@ module tile_regs_lockstep_tb;
   int request_opened;
   int checked_opened;
   int staging_opened [3];
+  int response_opened;
 
   always #5 clk = ~clk;
 
@@ -121,6 +122,12 @@ module tile_regs_lockstep_tb;
       request_opened++;
     if (gated.u_checked_gate.enable === 1'b1)
       checked_opened++;
+  end
+
+  // counted out of reset, where the enable is the load alone
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && gated.u_response_gate.enable === 1'b1)
+      response_opened++;
   end
 
   for (genvar w = 0; w < 3; w++) begin : g_staging
@@ -218,13 +225,14 @@ module tile_regs_lockstep_tb;
     least = request_opened < checked_opened ? request_opened : checked_opened;
     for (int w = 0; w < 3; w++)
       least = staging_opened[w] < least ? staging_opened[w] : least;
-    $display("note  lockstep_tile_regs  enables high in cycles: u_request_gate %0d, u_checked_gate %0d, g_staging[0..2] %0d %0d %0d",
-             request_opened, checked_opened, staging_opened[0], staging_opened[1], staging_opened[2]);
+    least = response_opened < least ? response_opened : least;
+    $display("note  lockstep_tile_regs  enables high in cycles: u_request_gate %0d, u_checked_gate %0d, g_staging[0..2] %0d %0d %0d, u_response_gate %0d out of reset",
+             request_opened, checked_opened, staging_opened[0], staging_opened[1], staging_opened[2], response_opened);
     if (least < LEAST_OPENED)
       $error("FAIL  lockstep_tile_regs  a gate opened in only %0d cycles", least);
     else
-      $display("pass  lockstep_tile_regs  %0d cycles, seed %0d, enables high in %0d (request), %0d (checked), %0d %0d %0d (staging) cycles, %0d values equal only where 1.1 is known",
-               CYCLES, SEED, request_opened, checked_opened, staging_opened[0], staging_opened[1], staging_opened[2], uncompared);
+      $display("pass  lockstep_tile_regs  %0d cycles, seed %0d, enables high in %0d (request), %0d (checked), %0d %0d %0d (staging) cycles and out of reset in %0d (response), %0d values equal only where 1.1 is known",
+               CYCLES, SEED, request_opened, checked_opened, staging_opened[0], staging_opened[1], staging_opened[2], response_opened, uncompared);
     $finish;
   end
 
