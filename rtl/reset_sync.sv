@@ -22,6 +22,13 @@ module reset_sync (
     hold_n <= {hold_n[0], sync_n[1]};
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : hold_n[1];
+  // In test mode the reset input passes straight through. That path is cut
+  // by test_mode in a gate of its own, kept as one net, because synthesis
+  // otherwise merges the selection into a form in which test_mode alone no
+  // longer blocks rst_in_n in function.
+  (* keep *) logic bypass_n;
+
+  assign bypass_n = rst_in_n || !test_mode;
+  assign rst_out_n = test_mode ? bypass_n : hold_n[1];
 
 endmodule
