@@ -1,5 +1,5 @@
 # Run by OpenROAD with FLOORPLAN_DEF, PLACED_DEF, SETTINGS and the flow's
-# kit variables set. A miss whose key stands in signoff/pending is reported
+# kit variables set. A miss whose key stands in tb/pending is reported
 # as open, and a pending key that passes fails, so that its row is removed.
 
 source flow/common/setup.tcl
@@ -17,8 +17,8 @@ set failures 0
 set open_items 0
 
 set pending {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
+if {[file exists tb/pending]} {
+  set stream [open tb/pending]
   foreach line [split [read $stream] "\n"] {
     if {[regexp {^\s*([^\s#:]+)\s} "$line " -> key]} {
       lappend pending $key
@@ -322,7 +322,7 @@ verdict tile_layout_scan_balance [expr {[llength $lengths] == $target_chains && 
 foreach key $pending {
   if {[string match tile_layout_* $key] || [string match tile_settings_* $key]} {
     if {$key ni $missed} {
-      puts "FAIL  $key  stands in signoff/pending but passes: remove the row"
+      puts "FAIL  $key  stands in tb/pending but passes: remove the row"
       incr failures
     }
   }
