@@ -10,8 +10,10 @@ release added I1 to I8; the release run is that of release 1.0
 (commit ``296d880``, ``runs/release-1.0.rst``). The plan for the releases
 after 1.0 was reviewed for its hazards (E1 to E4): E1 concerns release
 1.0.1 and stands below with V1 and V2, which the comparison of the timing
-views with the routed timing found; E2 to E4 concern release 1.1 and
-stand at the end. Runs named ``+test=NAME`` are those of
+views with the routed timing found; E2 to E4 concern release 1.1, and
+G1 and G2 the plan of release 2.0, whose review found no fault in the
+gates' enable timing, reset, scan or four-state behaviour; they stand at
+the end. Runs named ``+test=NAME`` are those of
 the cluster testbench (*Verification*), and the other names are runs of
 ``make model``.
 
@@ -346,3 +348,27 @@ the cluster testbench (*Verification*), and the other names are runs of
        must end with every bit and the OR bits clear.
      - ``make check-md-bist-rtl`` and ``check-md-bist-netlist``; the fault
        run with a bit that the start leaves set fails at that SRAM
+   * - G1
+     - The balanced stream and the virus send two-beat tokens, so each
+       tile takes a token every 4 cycles. The metadata bank is written when
+       ``in_valid && in_first``, in 0.250 of cycles, and the result buffer
+       in 0.5, so a rule that gates a bank written in under a quarter of
+       cycles gates neither, and both power goals fail.
+     - high
+     - The rate that counts is that of each gate's own enable, a metadata
+       entry's or a result entry's description or sums, and a group is
+       gated when the clock energy that its flops save exceeds the gate's
+       own.
+     - the run record *Power of release 1.1*, with the rate of every group
+       of 32 or more flops at both levels and the decision for each; the
+       lockstep tests of the gated modules (``make check-lockstep``)
+   * - G2
+     - The spine's 104.0 mW (35.3 mW of cells, 68.6 mW of reorder SRAMs)
+       does not change, so a cluster at 692.4 mW needs each tile at
+       (692.4 - 104.0) / 8 = 73.55 mW. Tiles at their own 6% goal of
+       74.3 mW give 698.4 mW, 6.0 mW over.
+     - medium
+     - The tile's goal is 73.5 mW, derived from the cluster's, and the
+       measurement also covers the spine's groups.
+     - the ``power_mw`` goals of both sign-off configurations and the
+       release run of 2.0

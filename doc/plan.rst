@@ -335,17 +335,12 @@ full sign-off pass.
 Releases after 1.0
 ==================
 
-Release 1.0 stays buildable and signed off, and later releases are built on
-top of it.
-
-Release 1.0.1 corrects the timing views of both levels and changes no
+Release 1.0.1 corrected the timing views of both levels and changed no
 layout. Each level's Liberty view, at the slow, typical and fast corners,
 must agree with the routed layout's timing at its ports within 5 ps or 3%
 of the arc, on every arc. The tile has two sets of views:
 
-- the layout views, written as for release 1.0, which the cluster's
-  synthesis and layout read, so that the cluster's database is that of
-  release 1.0 to the byte;
+- the layout views, which the cluster's synthesis and layout read;
 - the sign-off views, written with the same script but with the timer
   timing a gate's inputs that carry one signal one at a time, as OpenROAD
   does; the cluster's sign-off, its own checks, its timing views and the
@@ -354,67 +349,90 @@ of the arc, on every arc. The tile has two sets of views:
 The cluster's hand-off views are written the same way as the tile's
 sign-off views.
 
-Release 1.1 adds a sticky failure bit for each SRAM to the march test, as a
-functional ECO on the final 1.0 databases of both levels (``STATUS`` bits
-9:4 of the tile, ``RBIST`` bits 10:3 of the cluster, see the interface
-specification). The RTL and bench changes are patches to a copy of the
-sources, so that ``make`` still builds release 1.0. The patched RTL is
-synthesized with the 1.0 synthesis script. The ECO stage of each level then
-works on the final 1.0 database:
+Release 1.1 added a sticky failure bit for each SRAM to the march test
+(``STATUS`` bits 9:4 of the tile, ``RBIST`` bits 10:3 of the cluster, see
+the interface specification), as a functional ECO on the final 1.0
+databases of both levels. Its method and figures are in its run record,
+*Release 1.1, march diagnosis*. The ECO stage that it used,
+``flow/common/eco.tcl`` with ``scripts/eco_target.py``, stays for later
+ECOs. Releases 1.0 and 1.1 are built from their release commits, which the
+README names.
 
-- the changed endpoints are found by what their fan-in cones reach in the
-  patched synthesis against the 1.0 synthesis, a register that is new or
-  reads other registers, SRAMs or ports;
-- those cones alone are copied from the patched synthesis into the final
-  1.0 netlist, and the database is changed to it, so that logic that the
-  patch leaves alone keeps its cells even where synthesis built it
-  differently;
-- gates that drive nothing any more are removed, new flops join the scan
-  chain of the nearest scan flop of the same clock, just ahead of it and on
-  its clock leaf, and new cells are legalized with every standing cell
-  locked;
-- only the changed nets are routed again, and one round of repair buffers
-  and sizes only new cells and nets, with standing cells and nets held;
-- fill goes back under its own names where it still fits.
+Release 2.0 has the function of release 1.1 and is implemented again from
+synthesis, with the outlines, pins, floorplan scripts, power grids and
+flow settings of release 1.0.
 
-The tile is changed once. The cluster's ECO times the tiles with the new
-tile's timing views, and the tile's abstract is that of 1.0, since the ECO
-moves no pin or strap.
+Clock gates
+-----------
 
-Each sign-off configuration names the ECO's target netlist, the final 1.0
-netlist with the copied cones, as its synthesized netlist. The equivalence
-check then compares the routed ECO with the netlist that it was given, and
-the RTL check compares it with the patched RTL. Against the patched
-synthesis itself the equivalence check left the next state of 44 product
-registers of the tile's multipliers undecided, because synthesis had built
-those multipliers differently from 1.0 although their function is the
-same.
+Release 2.0 gates by rule every group of registers that is loaded under a
+write condition. The measurement of release 1.1 under the virus (run record
+*Power of release 1.1*) gives, for every group of 32 or more flops that
+share one write condition, the share of cycles in which its condition
+holds. A group gets a clock gate through ``clock_gate`` when the clock
+energy that its flops save exceeds the gate's own, an ``ICGx2`` clocked in
+every cycle. The rate that counts is that of the gate's own enable: where a
+bank is written one entry at a time, each entry has its own gate, enabled by
+that entry's write condition.
 
-The ECO's own targets are goals in the sign-off configurations: no standing
-cell moved, and cells added within twice the difference between the cell
-counts of the patched and the 1.0 synthesis of the level. The synthesizer
-restructures the whole block when any part of it changes, so the difference
-measures how far synthesis moved rather than the size of the patch, and the
-patched tile even comes out smaller.
+The enable of a gate is the register's own write condition, so a gated
+register loads in exactly the cycles in which it loaded before and holds its
+value in every other cycle. A register with a reset keeps it: its gate is
+also enabled while its domain is in reset. Every gate's test enable is
+``test_mode``, so scan shift and capture clock every flop.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - 1.0 synthesis
-     - patched synthesis
-     - difference
-     - cells added, at most
-   * - tile
-     - 35,219
-     - 34,672
-     - 547
-     - 1,094
-   * - cluster spine
-     - 40,486
-     - 40,802
-     - 316
-     - 632
+   * - unit
+     - registers
+     - gates
+     - enable of each gate
+   * - ``tile_queue``
+     - token metadata, 4 sources x 64 entries x 14 bits
+     - 256
+     - a token's first beat written to that entry of that source
+   * - ``result_out``
+     - each of the 9 entries' description (17 bits)
+     - 9
+     - the entry described
+   * - ``result_out``
+     - each of the 9 entries' sums (128 bits)
+     - 9
+     - the sums written to the entry
+   * - ``result_out``
+     - result data towards the spine (128 bits)
+     - 1
+     - a result sent
+   * - ``tile_regs``
+     - request and checked access (49 bits each)
+     - 2
+     - a request taken, a request checked
+   * - ``tile_regs``
+     - each of the three staged weight words (32 bits)
+     - 3
+     - the word written, or reset
+   * - ``ctl_axil``
+     - write data and strobe, read data
+     - 2
+     - write data taken, read response loaded, or reset
+   * - ``ctl_bridge``
+     - access payload, response and read data
+     - 2
+     - access taken, access answered, or reset
+
+The groups that stay ungated, and why, are listed with their rates in the
+run record. The gates stand beside their registers: the placer puts each
+one next to the registers it drives, and the tree builder treats it as a
+node of the one tree of its clock. The clock gating checks, the setup and
+hold of each enable at the gate, are reported at the slow corner in each
+level's final stage.
+
+The targets of release 2.0 are goals on the sign-off figures, with every
+limit of release 1.0: virus power at most 692.4 mW for the cluster, 6% below
+release 1.1's 736.6 mW, and at most 73.5 mW for the tile. The spine keeps
+its own power unless its groups are gated, so the tile's goal is the
+cluster's less the spine's 104.0 mW, over eight tiles.
 
 Parts
 =====

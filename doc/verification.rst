@@ -582,15 +582,14 @@ switching together; a scratch run with them timed one at a time, as
 OpenROAD and the Liberty views time them, gave the same worst slacks (run
 record *Timing views of release 1.0.1*, *Flat timing*).
 
-Release 1.1
------------
+March diagnosis
+---------------
 
-Release 1.1 is checked on the patched RTL and bench (``eco/march_diagnosis``)
-and on the ECO's netlists and layouts. The bench's ``+test=bist`` and
-``+test=march`` runs read every new failure bit clear after each clean
-march, and the bench keeps its twelve runs. A planted fault cannot be a run
-of the bench, which may not reach inside the design, so the project's own
-test ``tests/march_diagnosis_tb.sv`` plants it through the memory models of
+The bench's ``+test=bist`` and ``+test=march`` runs read every failure bit
+of the march tests clear after each clean march, and the bench keeps its
+twelve runs. A planted fault cannot be a run of the bench, which may not
+reach inside the design, so the project's own test
+``tests/march_diagnosis_tb.sv`` plants it through the memory models of
 ``tests/bist_sram_models.sv``.
 
 .. list-table::
@@ -600,11 +599,11 @@ test ``tests/march_diagnosis_tb.sv`` plants it through the memory models of
      - what it does
      - planted fault
    * - ``make check-md-bist-rtl``
-     - on the patched RTL: a clean march reads every bit clear, then eight
-       rounds plant one stuck bit in each of the 56 SRAMs in turn (one SRAM
-       of each tile and one reorder SRAM a round); each SRAM must be
-       reported by its own bit and ``BIST_FAILED`` or ``FAILED`` alone, the
-       tile's bit already while the march runs, the reorder bits only from
+     - on the RTL: a clean march reads every bit clear, then eight rounds
+       plant one stuck bit in each of the 56 SRAMs in turn (one SRAM of
+       each tile and one reorder SRAM a round); each SRAM must be reported
+       by its own bit and ``BIST_FAILED`` or ``FAILED`` alone, the tile's
+       bit already while the march runs, the reorder bits only from
        ``DONE`` on (``RBIST`` reads exactly ``RUNNING`` after the first
        wrong word); a second march with the fault removed must end with
        every bit clear, and so must the core reset after a march with
@@ -613,24 +612,99 @@ test ``tests/march_diagnosis_tb.sv`` plants it through the memory models of
        start leaves set, the reorder bits shown before ``DONE``, and tile
        bits kept through the reset (``make check-md-bist-rtl-fault``): each
        fails at its SRAM
+   * - ``make check-md-control-reset``
+     - the control reset alone, of the minimum length: after a march with
+       faults every tile's ``STATUS`` and ``RBIST`` read as at ``DONE``;
+       during a march with faults, twice, each time cutting a read, every
+       march goes on to ``DONE`` with exactly the planted SRAMs' bits
+     - the control reset made to clear the tile bits, the loaded reorder
+       bits or the running reorder bits, and the slave made to keep a cut
+       read through the reset (``make check-md-control-reset-fault``): each
+       fails with its own lines
    * - ``make check-md-bist-netlist``
-     - the same through the control port on the ECO's routed netlists, the
-       cluster's with the tile's in each copy, in six runs
+     - the same as ``check-md-bist-rtl`` through the control port on the
+       routed netlists, the cluster's with the tile's in each copy, in six
+       runs
      - the D input of ``u_bist.sram_failed[3]`` tied low in the tile
        netlist (``make check-md-bist-netlist-fault``): tile 3's queue SRAM
        1 alone fails
-   * - ``make md-checks``
-     - the netlist checks above on the ECO: scan shift through every chain
-       with the new lengths, the four-state check on the patched RTL with
-       ``STATUS`` and ``RBIST`` read after reset, flat timing across both
-       ECO levels, skew, SLVT and the channels between tiles
-     - the 1.0 fault runs of the scan checks on the ECO netlists, and the
-       new registers' reset taken out of a copy of the patched RTL for the
-       four-state check
+
+The four-state checks read ``STATUS`` and ``RBIST`` after reset, and their
+second fault runs take the failure bits' reset out of a copy of the RTL
+(``make check-tile-xprop-bits-fault``, ``check-cluster-xprop-bits-fault``).
+
+The runs of ``check-md-control-reset`` also judge the read that each
+control reset cuts (``make check-md-control-cut``). A read of ``RBIST``
+whose address was taken just before the reset is answered with
+``ctl_rvalid`` high 6 ``clk`` cycles after ``rst_ctl_n`` fell, while it is
+still low. The control domain takes its reset through the synchronizer's
+two plain stages, two ``clk_ctl`` edges after ``rst_ctl_n`` falls, and the
+slave answers in those edges, where *Resets and the control port* in the
+interface specification has the valid signals low. The same run on release
+1.1's RTL, in a scratch folder, printed the same line, and release 1.0 has
+the same slave and synchronizer. The check fails and is listed as open,
+since release 2.0 keeps the port function of 1.1. The cut read of a tile's ``STATUS``,
+which takes longer, is discarded as specified.
+
+Clock gates
+-----------
+
+The clock gates of release 2.0 must not change what any gated register
+holds. Each of the seven changed modules runs beside its release 1.1 form,
+which ``tests/lockstep/reference.sh`` writes from the release commit, on
+the same clock, reset and random inputs for 30,000 cycles, and every output
+is compared in every cycle (``make check-lockstep``). Every gate's enable
+must be seen high a given number of times. The fault run enables metadata
+entry 5 of source 0 by the pointer of entry 6 (``make
+check-lockstep-fault``), and the test stops at the metadata read port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - gate enables seen high in 30,000 cycles
+   * - ``tile_queue``
+     - each of the 256 metadata gates 35 to 47 times
+   * - ``result_out``
+     - each entry's description and sums gates 1,363 times or more, the
+       output data gate 12,151
+   * - ``tile_regs``
+     - request 14,954, checked 14,886, staging words 1,182, 1,160 and
+       1,175 (reset cycles included), response 15,765 (out of reset)
+   * - ``tile_seq``
+     - each queue's heads 232 to 250 times (out of reset)
+   * - ``ctl_axil``
+     - write data 2,187, read data 2,117
+   * - ``ctl_bridge``
+     - access 5,140, response 5,125
+   * - ``dispatch``
+     - each tile's SLICES and GROUPS gates 340 to 391 times (out of reset)
+
+A gated register differs from its 1.1 form in one way in the four-state
+simulator: before the first reset its gate's latch is unknown, and the
+simulator takes a change of the gated clock from 0 to unknown as a rising
+edge, so ``res_data`` of ``result_out`` loads a known value where 1.1 held
+an unknown one. Both are unknown in silicon until the first send. The
+lockstep tests therefore compare only the bits that are known in the 1.1
+form, and count the others (11 values in ``result_out``, none elsewhere).
+The four-state check of the control outputs after reset is optimistic in
+the same way for any gated register that it reaches before its gate first
+opens.
+
+The staging write of ``tile_regs`` was rewritten with constant selects in
+release 1.0 and was proved equal to its first form then. Release 1.1
+changed the module and 2.0 gates its registers, so that proof is retired,
+and the lockstep test compares the module with its 1.1 form instead.
 
 Weaknesses: one stuck bit per SRAM and march is planted, with no coupling
-faults. Only the core reset alone is tested to clear the bits, not that the
-control reset alone leaves them. The reset of ``u_reorder_bist.failed`` in
-the spine cannot be seen at the ports, since each start clears it and
-``RBIST`` shows only the bits loaded at the finish, so the four-state check
-covers the reset of those loaded bits alone.
+faults. The control reset is tested only at its minimum length and with no
+access presented while it is asserted, and a cut write is not tested. The
+reset of ``u_reorder_bist.failed`` in the spine cannot be seen at the
+ports, since each start clears it and ``RBIST`` shows only the bits loaded
+at the finish, so the four-state check covers the reset of those loaded
+bits alone. The lockstep tests run with ``test_mode`` low only, and only
+the fault of ``tile_queue`` is kept as a target (planted faults in each of
+the other six modules were caught once in scratch copies). The test of
+``dispatch`` reads three internal signals of its 1.1 form to return reorder
+slots without overfilling a port, and writes the copies while a tile is
+enabled, which software does not do.

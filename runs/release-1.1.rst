@@ -145,6 +145,17 @@ with the checksums of release 1.0 and of the ECO's runs:
 
 so the committed ``[frozen]`` tables matched.
 
+Where the ECO changed each level, red added and blue removed, drawn by
+``make pictures-1.1`` at the release commit:
+
+.. image:: ../doc/images/tile_march_diagnosis.png
+   :alt: the routed tile of release 1.1 with the cells that the ECO added and removed
+   :width: 600
+
+.. image:: ../doc/images/cluster_march_diagnosis.png
+   :alt: the routed cluster of release 1.1 with the cells that the ECO added and removed
+   :width: 600
+
 Time
 ----
 
