@@ -353,7 +353,7 @@ Release 1.1 added a sticky failure bit for each SRAM to the march test
 (``STATUS`` bits 9:4 of the tile, ``RBIST`` bits 10:3 of the cluster, see
 the interface specification), as a functional ECO on the final 1.0
 databases of both levels. Its method and figures are in its run record,
-*Release 1.1, march diagnosis*. The ECO stage that it used,
+*March diagnosis ECO of release 1.1*. The ECO stage that it used,
 ``flow/common/eco.tcl`` with ``scripts/eco_target.py``, stays for later
 ECOs. Releases 1.0 and 1.1 are built from their release commits, which the
 README names.
@@ -412,6 +412,18 @@ also enabled while its domain is in reset. Every gate's test enable is
      - each of the three staged weight words (32 bits)
      - 3
      - the word written, or reset
+   * - ``tile_regs``
+     - response code and read data (34 bits)
+     - 1
+     - a response loaded, or reset
+   * - ``tile_seq``
+     - each queue's beat and token heads (12 bits)
+     - 4
+     - that queue's batch finished, or reset
+   * - ``dispatch``
+     - each tile's SLICES and GROUPS copies (7 bits each)
+     - 16
+     - that field of that tile copied, or reset
    * - ``ctl_axil``
      - write data and strobe, read data
      - 2

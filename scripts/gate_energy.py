@@ -50,20 +50,20 @@ GROUPS = {
     "accumulate.total": r"^u_accumulate\.total\[",
     "array.pe_weights": r"^u_array\.g_column\[\d+\]\.g_cell\[\d+\]\.u_pe\.weight\[",
     "seq.loop": r"^u_seq\.(queue|head|token_head|token_final|group|slice|token|slice_beat|beat|pointer|block|first_slice|last_slice|last_group|last_token)(\[|\$|$)",
-    "seq.heads": r"^u_seq\.(beat_heads|token_heads)\[",
+    "seq.heads": r"^u_seq\.((beat_heads|token_heads)\[|g_heads\[\d+\]\.stored_(beat|token))",
     "bridge.access": r"^u_bridge\.access_(write|address|wdata|strobe_full)(\[|\$|$)",
     "bridge.result": r"^u_bridge\.(resp|rdata)(\[|\$|$)",
     "axil.request_wdata": r"^u_axil\.(request_wdata|request_strobe_full)(\[|\$|$)",
     "axil.rdata": r"^u_axil\.rdata\[",
-    "dispatch.copies": r"^u_dispatch\.(slices|groups)\[",
+    "dispatch.copies": r"^u_dispatch\.((slices|groups)\[|g_copy\[\d+\]\.stored_(slices|groups))",
 }
 # groups clocked by clk_ctl, at half the core clock: their gate is clocked
 # half as often
 CONTROL_CLOCK = {"axil.request_wdata", "axil.rdata"}
-# the groups that the release 2.0 RTL gates (doc/plan.rst, Clock gates)
+# the groups that the release 2.0 RTL gates (the specification, Clock gates)
 GATED_2_0 = {"queue.token_metadata", "results.descriptions", "results.entry_data", "results.res_data",
              "regs.request", "regs.checked", "regs.staging", "bridge.access", "bridge.result",
-             "axil.request_wdata", "axil.rdata"}
+             "axil.request_wdata", "axil.rdata", "regs.response", "seq.heads", "dispatch.copies"}
 RATE = re.compile(r"^GATE\s+(\S+)\s+(\S+)\s+flops\s+(\d+)\s+write_share\s+([0-9.]+)"
                   r"(?:\s+entries\s+(\d+)\s+entry_mean\s+([0-9.]+)\s+entry_max\s+([0-9.]+))?")
 FIGURE = re.compile(r"^(CLASS|TOTAL)\s+(\S+)\s+(-?[0-9.]+) mW$")
