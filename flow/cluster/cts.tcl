@@ -70,6 +70,7 @@ foreach inst [$block getInsts] {
 # above the nearest leaf's buffer. The SRAM's clock pins load 25 fF each,
 # so the buffer is a strong one, and its own wire and load take about the
 # time of the level that it skips.
+set feeds [dict create]
 foreach term $sram_pins {
   set sram [$term getInst]
   set output [[$sram findITerm rclk] getNet]
@@ -84,7 +85,9 @@ foreach term $sram_pins {
     set output [odb::dbNet_create $block ${name}_out]
     set parent_net [[$leaf_buffer findITerm A] getNet]
     set parent_buffer [lindex [lmap pin [$parent_net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
-    [$buffer findITerm A] connect [[$parent_buffer findITerm A] getNet]
+    set feed [[$parent_buffer findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
+    dict set feeds [$feed getName] $feed
     [$buffer findITerm Y] connect $output
     $output setSigType CLOCK
     $buffer setLocation $x $y
@@ -191,6 +194,9 @@ proc skip_level {term} {
     return 0
   }
   set upper [[$driver findITerm A] getNet]
+  if {[info exists ::held_nets] && [$upper getName] in $::held_nets} {
+    return 0
+  }
   $term disconnect
   $term connect $upper
   return 1
@@ -198,36 +204,82 @@ proc skip_level {term} {
 
 set port_limit 20.0
 set registers [port_registers]
-foreach clock {clk clk_ctl} {
-  for {set round 0} {$round < 4} {incr round} {
-    set moved 0
-    dict for {name found} [port_offsets $clock $registers] {
-      lassign $found offset pin
-      if {abs($offset) <= $port_limit} {
-        continue
+proc balance_port_registers {registers} {
+  global port_limit delay_cells
+  foreach clock {clk clk_ctl} {
+    for {set round 0} {$round < 4} {incr round} {
+      set moved 0
+      dict for {name found} [port_offsets $clock $registers] {
+        lassign $found offset pin
+        if {abs($offset) <= $port_limit} {
+          continue
+        }
+        set term [sta::sta_to_db_pin $pin]
+        if {$offset > 0} {
+          incr moved [skip_level $term]
+        } else {
+          set label "clock_port_delay_[incr delay_cells]"
+          insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+            -location [lmap value [[$term getInst] getLocation] { ord::dbu_to_microns $value }] \
+            -buffer_name $label -net_name ${label}_out
+          incr moved
+        }
+        puts [format "cts: %s of %s %.1f ps from the mean" $name $clock $offset]
       }
-      set term [sta::sta_to_db_pin $pin]
-      if {$offset > 0} {
-        incr moved [skip_level $term]
-      } else {
-        set label "clock_port_delay_[incr delay_cells]"
-        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
-          -location [lmap value [[$term getInst] getLocation] { ord::dbu_to_microns $value }] \
-          -buffer_name $label -net_name ${label}_out
-        incr moved
+      if {!$moved} {
+        break
       }
-      puts [format "cts: %s of %s %.1f ps from the mean" $name $clock $offset]
+      estimate_parasitics -placement
     }
-    if {!$moved} {
-      break
+    set offsets [lmap found [dict values [port_offsets $clock $registers]] { lindex $found 0 }]
+    if {[llength $offsets]} {
+      puts [format "cts: port registers of %s within %.1f ps of the mean" $clock [worst_gap $offsets]]
     }
-    estimate_parasitics -placement
-  }
-  set offsets [lmap found [dict values [port_offsets $clock $registers]] { lindex $found 0 }]
-  if {[llength $offsets]} {
-    puts [format "cts: port registers of %s within %.1f ps of the mean" $clock [worst_gap $offsets]]
   }
 }
+balance_port_registers $registers
+
+# A net that feeds SRAM buffers runs along the row of SRAMs, so registers
+# that the tree or the port step left on it slew too slowly. They move to a
+# buffer of their own beside them, fed from the level above that net by the
+# same buffer cell as the net's own driver, so that they keep its arrival.
+dict for {name feed} $feeds {
+  set sinks [lmap pin [$feed getITerms] {
+    if {![$pin isOutputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} { set pin } else continue
+  }]
+  if {![llength $sinks]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $sinks {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set driver [net_driver $feed]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set label "clock_[string map {. _ \\ {} [ {} ] {}} $name]_registers"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $label]
+  set output [odb::dbNet_create $block ${label}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $output
+  }
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [llength $sinks] registers on $name behind [$buffer getName]"
+}
+
+# the registers moved off the SRAM feeds balanced again, without going back
+estimate_parasitics -placement
+set ::held_nets [dict keys $feeds]
+balance_port_registers $registers
 
 # limits first, then setup at the slow corner and hold at both
 repair_design
