@@ -187,10 +187,14 @@ module bist_netlist_tb;
     endcase
   endfunction
 
+  // Only the bits above are judged here. The failure bit of each SRAM
+  // (STATUS bits 9:4, RBIST bits 10:3) is checked by the march diagnosis
+  // test, which knows which SRAM holds the fault.
   task automatic check_status(int test, string moment);
     logic [31:0] value;
     logic [1:0]  resp;
     read_register(test_address(test, 1'b0), value, resp);
+    value = value & (test == REORDER_TEST ? 32'h7 : 32'hf);
     if (moment == "after" && outcome[test] != TEST_BROKEN) begin
       if (resp === OKAY && value === expected(test, moment, 1'b0)) begin
         outcome_text[test] = $sformatf("%s reads 0x%08h %0d cycles after the start was answered: done, passed",
