@@ -64,11 +64,12 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # and the project's own checks; no failure stops the others. Both levels are
-# built first. The cluster's sign-off then runs in a lane of its own, beside
-# the tile's sign-off and the own checks, each with SIGNOFF_JOBS jobs.
+# built first. The sign-offs then run in a lane of their own, the tile's
+# whole run before the cluster's, which counts each tile copy by it, beside
+# a lane of the own checks; each sign-off has SIGNOFF_JOBS jobs.
 SIGNOFF_BUILD := tile-views cluster-gds
-SIGNOFF_LANE_CLUSTER := signoff-cluster
-SIGNOFF_LANE_TILE := signoff-tile check-latency check-virus-rates check-tile-xprop check-cluster-xprop \
+SIGNOFF_LANE_LEVELS := signoff-tile signoff-cluster
+SIGNOFF_LANE_CHECKS := check-latency check-virus-rates check-tile-xprop check-cluster-xprop \
   check-tile-slvt check-cluster-slvt check-cluster-channels check-tile-skew check-cluster-skew \
   check-tile-scan check-tile-scan-fault check-cluster-scan check-cluster-scan-fault check-flat-timing \
   check-bist-netlist check-bist-netlist-fault check-md-bist-rtl check-md-bist-rtl-fault \
@@ -79,11 +80,11 @@ SIGNOFF_LOGS := build/signoff-lanes
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_BUILD)" 2>&1 | tee $(SIGNOFF_LOGS)/build.log || true; \
-	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_CLUSTER)" > $(SIGNOFF_LOGS)/cluster.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_TILE)" > $(SIGNOFF_LOGS)/tile.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_LEVELS)" > $(SIGNOFF_LOGS)/levels.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_LANE_CHECKS)" > $(SIGNOFF_LOGS)/checks.log 2>&1 & second=$$!; \
 	wait $$first || true; wait $$second || true; \
 	passed=0; failed=0; \
-	for lane in build cluster tile; do \
+	for lane in build levels checks; do \
 	  echo "signoff: lane $$lane"; test $$lane = build || cat $(SIGNOFF_LOGS)/$$lane.log; \
 	  counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_LOGS)/$$lane.log | tail -n 1); \
 	  [[ "$$counts" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]] || { echo "signoff: lane $$lane ended without its counts"; failed=$$((failed + 1)); continue; }; \

@@ -240,40 +240,43 @@ proc balance_port_registers {registers} {
 balance_port_registers $registers
 
 # A net that feeds SRAM buffers runs along the row of SRAMs, so registers
-# that the tree or the port step left on it slew too slowly. They move to a
-# buffer of their own beside them, fed from the level above that net by the
-# same buffer cell as the net's own driver, so that they keep its arrival.
+# that the tree or the port step left on it slew too slowly. They move to
+# buffers of their own, one beside each unit's registers, fed from the level
+# above that net by the same cell as the net's own driver, so that they keep
+# its arrival.
 dict for {name feed} $feeds {
-  set sinks [lmap pin [$feed getITerms] {
-    if {![$pin isOutputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} { set pin } else continue
-  }]
-  if {![llength $sinks]} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach pin $sinks {
-    lassign [[$pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
   set driver [net_driver $feed]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  set label "clock_[string map {. _ \\ {} [ {} ] {}} $name]_registers"
-  set buffer [odb::dbInst_create $block [$driver getMaster] $label]
-  set output [odb::dbNet_create $block ${label}_out]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $output
-  foreach pin $sinks {
-    $pin disconnect
-    $pin connect $output
+  set units [dict create]
+  foreach pin [$feed getITerms] {
+    if {![$pin isOutputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      dict lappend units [lindex [split [[$pin getInst] getName] .] 0] $pin
+    }
   }
-  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: [llength $sinks] registers on $name behind [$buffer getName]"
+  dict for {unit sinks} $units {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $sinks {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set label "clock_[string map {. _ \\ {} [ {} ] {}} $name]_[string map {\\ {} [ {} ] {}} $unit]"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $label]
+    set output [odb::dbNet_create $block ${label}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach pin $sinks {
+      $pin disconnect
+      $pin connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $sinks] registers of $unit on $name behind [$buffer getName]"
+  }
 }
 
 # the registers moved off the SRAM feeds balanced again, without going back
