@@ -187,11 +187,13 @@ the cluster testbench (*Verification*), and the other names are runs of
      - high
      - The staging write was rewritten after RTL freeze with constant
        selects, one fixed 32-bit field for each word address (``665411a``).
-       ``make check-tile-regs-rewrite`` proves each form equal to the
-       other, and a copy with two words swapped must fail it.
+       ``make check-tile-regs-rewrite`` proved each form equal to the
+       other, and a copy with two words swapped failed it; the proof ran in
+       CI until release 2.0 gated the module's registers, since when the
+       lockstep test compares the module with its 1.1 form.
      - tile mutation check (``5808eab``) and cluster mutation check, 28 of
-       30 and 19 of 20 (``300eead``); ``make check-tile-regs-rewrite`` in
-       CI
+       30 and 19 of 20 (``300eead``); the proof in CI of releases 1.0 to
+       1.1, and ``make check-lockstep`` from 2.0 on
    * - I2
      - Two mutants survive for weak spots of the bench: the tile's march
        test with its read-only element taken as a pair (``mbist.sv`` line

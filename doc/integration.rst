@@ -8,9 +8,13 @@ team needs to place, power, clock, reset, connect and test the cluster. The
 ports and the link protocols are given in *Trutnov-MMA interface*, the
 floorplan in *Cluster floorplan* and the grid in *Cluster power grid*.
 
-Each figure names the run that made it. The layout described here is the
-final layout of both levels, that of commit ``ddeff27``, in which the
-cluster's ECO stage last changed. Two runs on it are quoted.
+Each figure names the run that made it. The cluster handed off is that of
+release 2.0, which has the function, ports, pins, outline and power grid of
+releases 1.0 and 1.1 and adds clock gates, with both levels laid out again
+from synthesis. Section *Release 2.0* gives its figures where they differ
+from those below, which were measured on the layout of release 1.0, commit
+``ddeff27``, in which the cluster's ECO stage last changed. Two runs on it
+are quoted.
 
 .. list-table::
    :header-rows: 1
@@ -708,33 +712,33 @@ are not timed, and the project makes no test patterns.
      - data at ``scan_out``
    * - 0 to 15, two through each tile (tile ``t`` has ``2t`` and ``2t+1``)
      - ``clk``
-     - 4,764
-     - as shifted in
-   * - 16, 17, 18, spine core domain
+     - 4,766 (even), 4,767 (odd)
+     - as shifted in (even), the complement (odd)
+   * - 16, spine core domain
      - ``clk``
-     - 4,193
+     - 4,196
+     - as shifted in
+   * - 17, 18, 19, spine core domain
+     - ``clk``
+     - 4,197
      - the complement
-   * - 19, spine core domain
-     - ``clk``
-     - 4,194
-     - as shifted in
    * - 20, spine control domain
      - ``clk_ctl``
      - 102
      - as shifted in
 
-The lengths are those that the stitching reported in flow ddeff27, and
-the same as in the earlier layout of commit ``1852956``, on which ``make
-check-cluster-scan`` last traced every chain and shifted a pattern through
-it in the simulator. On the final layout the release run's ``make
-check-cluster-scan`` traced all 21 chains and shifted a pattern through
-each (*release run*). The kit's scan flip-flops have an inverting output, so a
-chain's output is the complement of its input when it passes an odd number
-of inversions. The 16,875 scan flip-flops of the spine and the 76,224 of
-the tiles are all in the chains; the four flip-flops of the reset
-synchronizers have an asynchronous clear and are not.
+The lengths and polarities are those of release 2.0, which its release run's
+``make check-tile-scan`` and ``make check-cluster-scan`` traced and shifted a
+pattern through, every chain followed into each tile copy through the
+tile's own netlist (*release run*). The kit's scan flip-flops have an
+inverting output, so a chain's output is the complement of its input when
+it passes an odd number of inversions. The 16,889 scan flip-flops of the
+spine and the 76,264 of the tiles are all in the chains; the four
+flip-flops of the reset synchronizers have an asynchronous clear and are
+not. Every clock gate is open while ``test_mode`` is high, so the gated
+registers shift with the others.
 
-At 100 MHz the longest chain, 4,764 flip-flops, takes 47.64 us to load
+At 100 MHz the longest chain, 4,767 flip-flops, takes 47.67 us to load
 one pattern while the previous one is unloaded. All 21 chains shift
 together, so this is the shift time of one pattern for the whole cluster.
 
@@ -792,21 +796,21 @@ fault run failed exactly the planted memory each time (*release run*). On it, si
 passed the bench's ``+test=bist`` run on the routed netlist. The memories
 are the behavioural models of ``rtl/macros``.
 
-Release 1.1
-~~~~~~~~~~~
+Failure bits
+~~~~~~~~~~~~
 
-Release 1.1 adds a failure bit for each SRAM. Its ports, pins, SRAMs,
-register addresses and timing budgets are those of 1.0, and so are the
-outline, the abstracts and the supply grid. The procedure above stays, and
-step 4 reads the new bits as well:
+Each SRAM has a failure bit beside ``BIST_FAILED`` and ``FAILED`` (added
+in release 1.1), so step 4 also reads which SRAM failed:
 
 - a tile's ``STATUS`` bits 9:4 are live and sticky; the first bit set names
   the SRAM whose read word first differed, and ``BIST_FAILED`` is their OR;
 - ``RBIST`` bits 10:3 are loaded with ``FAILED`` when the reorder test
   finishes, so they read as zero until ``DONE`` is set, and ``FAILED`` is
   their OR;
-- every bit is cleared by the next start of its test and by the reset of
-  its domain, so a part that passes a later march reads all bits clear.
+- every bit is cleared by the next start of its test and by the core reset,
+  and a reset of the control domain alone leaves the bits and a running
+  test as they are, so a part that passes a later march reads all bits
+  clear.
 
 .. list-table::
    :header-rows: 1
@@ -846,41 +850,86 @@ step 4 reads the new bits as well:
      - (706.18, 125.28), (690.05, 125.28)
 
 The tile's corners are those of its own layout; tiles 4 to 7 are mirrored
-about the x axis in the cluster. The new flip-flops joined the scan chains,
-which changes their lengths and, for some, whether ``scan_out`` gives the
-data shifted in or its complement (``make md-checks`` on the ECO netlists):
+about the x axis in the cluster.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1. Its ports, pins, SRAMs,
+register addresses, timing budgets, outline and power grid are those of
+1.0, and the chip integrates it as it did 1.1. What differs is the clock
+gates that it adds to the registers written under a write condition
+(specification, *Clock gates*), and with them the layout of both levels,
+which was built again from synthesis. The figures below come from the
+release run of 2.0 (commit ``d1f36fa``, run record *Release 2.0*) unless
+another run is named, and supersede those of the same kind above, which
+describe the layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
-     - flip-flops each in 1.1
-     - data at ``scan_out`` in 1.1
-   * - 0, 2, ..., 14 (a tile's chain 0)
-     - 4,766
-     - as shifted in
-   * - 1, 3, ..., 15 (a tile's chain 1)
-     - 4,767
-     - the complement
-   * - 16, 17, 18, 19
-     - 4,193, 4,192, 4,201, 4,201
-     - the complement, as shifted in, the complement, the complement
-   * - 20
-     - 102
-     - as shifted in
+   * - figure
+     - 1.1
+     - 2.0
+   * - power under the virus, tile (TT, 0.70 V, estimate)
+     - 79.07 mW
+     - 72.17 mW
+   * - power under the virus, cluster (estimate)
+     - 736.6 mW
+     - 682 mW
+   * - static drop at the virus power, tile and cluster
+     - 0.237%, 1.49%
+     - 0.237%, 1.56% (``VDD``) and 1.47% (``VSS``)
+   * - clock gates, tile and spine
+     - 5, 344
+     - 290, 364
+   * - clock buffers and inverters, tile and spine
+     - 253, 1,277
+     - 556, 1,211
+   * - insertion delay of ``clk`` in the tile, at its registers (SS)
+     - 219.4 to 241.8 ps
+     - 230.2 to 255.6 ps
+   * - mean insertion delay of ``clk`` and ``clk_ctl`` in the cluster
+       (SS, the flow's final report)
+     - 426.8 and 436.4 ps
+     - 448.0 and 470.1 ps
+   * - skew of ``clk`` across the cluster, with each tile's own latency
+     - 63.5 ps
+     - 84.5 ps
+   * - scan chains
+     - tile 4,766 and 4,767, spine 4,193, 4,192, 4,201, 4,201 and 102
+     - tile 4,766 and 4,767, spine 4,196, 4,197, 4,197, 4,197 and 102
 
-At 100 MHz the longest chain, 4,767 flip-flops, takes 47.67 us to load one
-pattern.
+The power of a tile copy falls by 6.9 mW, almost all of it in the clock
+network: the clock pins of the token metadata and the result entries are
+still for all but a few percent of cycles (run record *Implementation of
+release 2.0*). The chip's power and drop budgets for the cluster can be
+lowered accordingly. The drop maps of both levels are in the release
+record. The cluster's worst drop on ``VDD`` is 1.56%, against 1.46% in
+release 1.0, at a repair buffer beside the reorder SRAMs, within the
+cluster's share of 2.0%.
 
-``make handoff-1.1`` writes the views of release 1.1 into
-``build/handoff-1.1``, file for file as those of 1.0, from the ECO's
-layouts, the patched bench's virus run and the 1.1 sign-off runs. The tile's
-abstract and the bump map are those of 1.0, since the ECO moves no pin or
-strap. On the build of the 1.1 release run (run record *Release 1.1*)
-both Liberty checks passed at the slow, typical and fast corners (the
-tile's 1,328 and the cluster's 3,944 port arcs within 5 ps or 3% of the
-routed timing), and the charged power sums to 79.07 mW for the tile and
-736.6 mW for the cluster, each tile copy charged at 79.07 mW.
+The tile has more clock buffers, one or more below each of its 290 gates,
+and its insertion delay is 10 to 14 ps longer. Its timing views state it,
+and the cluster's tree balances each tile pin by them.
+
+``make handoff`` builds the views of release 2.0, file for file as before:
+GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and
+SDC of both levels, and the cluster's virus activity, charged power and
+bumps. On the build of the release run both Liberty checks passed at the
+slow, typical and fast corners (the tile's 1,328 and the cluster's 3,944
+port arcs within 5 ps or 3% of the routed timing), both fault runs were
+caught, and the virus activity annotated all 1,272,840 pins of the two
+netlists. The charged-power tables and the manifest need the sign-off
+runs' drop analyses and are written once the cluster's sign-off is done.
+
+One behaviour of the control port, shared with releases 1.0 and 1.1, is
+open: a read whose address was taken just before ``rst_ctl_n`` falls can be
+answered with ``ctl_rvalid`` high during the first two ``clk_ctl`` cycles
+of the reset, where *Resets and the control port* in the interface
+specification has the valid signals low (test plan, *March diagnosis*). A
+master that ignores the control port while it holds ``rst_ctl_n`` low sees
+no difference.
 
 Estimates
 ---------

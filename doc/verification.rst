@@ -489,7 +489,7 @@ branches. The lines not reached are the
 mismatch paths of the two march tests, which need a faulty memory, and the
 bypass of the reset synchronizer in test mode.
 
-No run is known to fail on the RTL, so ``signoff/pending`` lists no bench run. A run that fails is listed there with its reason, one row per run.
+No bench run is known to fail on the RTL, so ``tb/pending``, the one list of open items, lists none. A run that fails is listed there with its reason, one row per run.
 
 Mutation check
 --------------
@@ -498,28 +498,30 @@ The sign-off mutation check draws 30 mutants over the design and 20 in
 control logic at each level. The bench sees the design only at its ports:
 the runs ``march`` and ``reset_values`` of the earlier bench are one run,
 ``march``, which times each march from the response of its start write and
-checks ``IDLE`` against the beats at output 0 (see *Runs*). On the current
-RTL with this bench (``signoff run signoff/tile.toml --only mutants`` and
-the same for the cluster, and again in the release run of ``296d880``), the
-tile caught 29 of 30 and 18 of 20, the cluster 29 of 30 and 20 of 20. The ``march`` run catches the tile's march
-with its read-only element taken as a pair (``mbist.sv`` line 51, cluster
-draw: ``DONE`` read 2,838 cycles after the first operation against 2,560
-and one read) and ``IDLE`` read while results wait in the spine
-(``result_out.sv`` line 132, tile draw).
+checks ``IDLE`` against the beats at output 0 (see *Runs*). In the release
+run of 2.0 the tile caught 28 of 30 and 19 of 20; the cluster's mutation
+check had not finished when this was written.
+In the release run of 1.0 the tile caught 29 of 30 and 18 of 20, the
+cluster 29 of 30 and 20 of 20.
 
-The survivors act only inside the design, so no port can show them:
+The survivors of 2.0 act only inside the design, so no port can show them:
 
 - the queue SRAM's write clock inverted (``sram_1r1w_128x64.sv`` line 12,
-  tile draw): the queue is written on the other edge of the clock, each
-  word still before it is read, so no output differs;
-- an accumulator read on a block's first pass (``accumulate.sv`` line 72,
-  cluster draw): the first pass does not use the word read, so no output
-  differs;
-- two in the tile that change output fields while their valid is low: the
-  result registers' hold (``result_out.sv`` line 163) and the configuration
-  response's read data (``tile_regs.sv`` line 244). The interface defines
-  those fields only with their valid, and the spine takes them only with it.
-
+  tile draw, named by the clock net that the metadata gates also read):
+  the queue is written on the other edge of the clock, each word still
+  before it is read, so no output differs, as in 1.0;
+- in the gating logic, the source compare of one metadata entry's write
+  enable stuck at true (``tile_queue.sv`` line 140, entry 3 of source 3,
+  tile draw): the entry is then also written by the other sources' first
+  beats while source 3's token pointer rests on it. That entry is the one
+  that source 3 writes next, so its content is replaced before it is read,
+  unless all 64 entries of source 3 hold tokens whose results are still to
+  come, and no run of the bench reaches that case, as the survivor
+  shows. It stays as a listed
+  weakness of the bench;
+- the result registers' hold (``result_out.sv`` line 198, tile draw, as
+  in 1.0): it changes output fields while their valid is low, and the
+  interface defines those fields only with their valid.
 They stay as listed weaknesses of the bench.
 
 Netlist checks
@@ -567,6 +569,11 @@ to fail on a planted fault.
      - one setup arc of a copy of each level's slow view moved by 20 ps
        (``make check-handoff-liberty-fault``): the comparison fails at that
        arc (``dsp_valid`` in the tile, ``src0_valid`` in the cluster)
+
+``make check-bist-netlist`` judges the status bits that it was written for
+(``IDLE``, ``RUNNING``, ``DONE``, ``FAILED``, and ``RBIST`` bits 2:0); the
+per-SRAM failure bits beside them are judged by ``make
+check-md-bist-netlist``.
 
 The shift simulations use empty shells for the memories, since no chain
 passes through one and their read data reach only inputs that

@@ -3,9 +3,13 @@ Runs
 
 The RTL is frozen from commit ``dedbeee`` on, after the tile's whole
 sign-off and the cluster's first route called for no RTL change. The
-cluster's whole sign-off called for none either. The one change since, the
-staging write of ``tile_regs`` with constant selects (``665411a``), was
-called for by the mutation report (``mutants-tool-fault``).
+cluster's whole sign-off called for none either. The changes since are the
+staging write of ``tile_regs`` with constant selects (``665411a``), which
+the mutation report called for (``mutants-tool-fault``), the failure bits
+of release 1.1 (``march-diagnosis-1.1``), and the clock gates of release
+2.0, which rest on the power measurement of 1.1 (``power-1.1``), with the
+reset synchronizer's bypass that the cluster's crossing check called for
+(``implementation-2.0``).
 
 One row for each run that decided something, at the commit it ran on.
 WNS and TNS are setup at SS in function, hold is the worst hold slack at
@@ -296,3 +300,84 @@ netlists that the repository does not hold in that form.
      - 0
      - 6,339 / 10,656
      - release-1.1
+   * - release 2.0, first build of the gated RTL
+     - tile
+     - c307172
+     - final, 24,958 synthesized cells
+     - +15.8 (flow)
+     - 0
+     - +9.9 (flow)
+     - 0
+     - 0
+     - 9,666 (design)
+     - implementation-2.0
+   * - release 2.0, first build of the gated RTL
+     - cluster
+     - c307172
+     - final
+     - +6.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 160,756 (design)
+     - implementation-2.0
+   * - release 2.0, tile sign-off of power, slack and clocks on that build
+     - tile
+     - c307172
+     - sign-off, 3 checks passed; 71.99 mW under the virus
+     - +26.1
+     - 0
+     - +9.7
+     - --
+     - --
+     - --
+     - implementation-2.0
+   * - release 2.0, storage gates moved beside their registers
+     - both
+     - fceb18c
+     - final; gates' median distance from their registers 11.4 to 0.4 um
+     - +26.6 / +7.1 (flow)
+     - 0
+     - +8.0 / +11.9 (flow)
+     - 0
+     - 0
+     - --
+     - implementation-2.0
+   * - release 2.0, first release run (clean clone, release bars), stopped
+     - both
+     - fceb18c
+     - tile: every check passed that ran; cluster: crossings failed, 1,608
+       crossings from rst_n around the synchronizer
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - implementation-2.0
+   * - release 2.0, second release run (clean clone, release bars),
+       stopped
+     - both
+     - 0718b3a
+     - tile: SIGNOFF FAIL on the record alone (28 passed); cluster: clocks
+       failed, 24 register clock pins over 60 ps of slew (92.99 ps); own
+       checks 24 passed, 3 failed
+     - +30.9 / --
+     - 0
+     - +7.4 / --
+     - 0
+     - 0
+     - 5,754 / --
+     - implementation-2.0
+   * - release 2.0, cluster sign-off checks with the record written
+     - cluster
+     - 14721d5
+     - clocks failed at one register (66.14 ps); 9 other checks passed
+     - +14.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 11,063
+     - implementation-2.0
