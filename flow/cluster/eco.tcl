@@ -199,15 +199,27 @@ if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < $timing_m
   }
 
   # A buffer where the wire itself is too slow: one for each net, for the
-  # loads still over, halfway between the driver and their centre.
+  # loads still over, halfway between the driver and their centre. A
+  # driver still over its capacitance after resizing has all its loads
+  # moved behind the buffer, so that it drives half the wire.
   set buffers 0
   set over {}
   set drivers {}
   foreach pin [limit_pins] {
     set net [get_nets -of_objects [get_pins $pin]]
     set name [get_full_name $net]
-    dict lappend over $name $pin
-    dict set drivers $name [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    dict set drivers $name $driver
+    if {[get_full_name $driver] eq [get_full_name [get_pins $pin]]} {
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        dict lappend over $name [get_full_name $load]
+      }
+    } else {
+      dict lappend over $name $pin
+    }
+  }
+  dict for {net pins} $over {
+    dict set over $net [lsort -unique $pins]
   }
   dict for {net pins} $over {
     set driver [sta::sta_to_db_pin [dict get $drivers $net]]
