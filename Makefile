@@ -73,7 +73,7 @@ SIGNOFF_LANE_CHECKS := check-latency check-virus-rates check-tile-xprop check-cl
   check-tile-slvt check-cluster-slvt check-cluster-channels check-tile-skew check-cluster-skew \
   check-tile-scan check-tile-scan-fault check-cluster-scan check-cluster-scan-fault check-flat-timing \
   check-bist-netlist check-bist-netlist-fault check-md-bist-rtl check-md-bist-rtl-fault \
-  check-md-bist-netlist check-md-bist-netlist-fault check-md-control-reset check-md-control-reset-fault check-md-control-cut \
+  check-md-bist-netlist check-md-bist-netlist-fault check-md-control-reset check-md-control-reset-fault check-md-control-cut check-md-control-cut-fault \
   check-lockstep check-lockstep-fault report-clock-trees
 SIGNOFF_LOGS := build/signoff-lanes
 .PHONY: signoff signoff-tile signoff-cluster run-steps

@@ -923,13 +923,18 @@ caught, and the virus activity annotated all 1,272,840 pins of the two
 netlists. The charged-power tables and the manifest need the sign-off
 runs' drop analyses and are written once the cluster's sign-off is done.
 
-One behaviour of the control port, shared with releases 1.0 and 1.1, is
-open: a read whose address was taken just before ``rst_ctl_n`` falls can be
-answered with ``ctl_rvalid`` high during the first two ``clk_ctl`` cycles
-of the reset, where *Resets and the control port* in the interface
-specification has the valid signals low (test plan, *March diagnosis*). A
-master that ignores the control port while it holds ``rst_ctl_n`` low sees
-no difference.
+One behaviour of the control port differs from releases 1.0 and 1.1,
+during ``rst_ctl_n`` only. There, a read whose address was taken just
+before ``rst_ctl_n`` fell could be answered with ``ctl_rvalid`` high in the
+first two ``clk_ctl`` cycles of the reset, and a ready signal raised just
+before it could complete a handshake in them. In 2.0 the five ready and
+valid outputs fall with ``rst_ctl_n`` itself, without a ``clk_ctl`` edge,
+as *Resets and the control port* in the interface specification has them
+(test plan, *March diagnosis*). Outside that reset the port behaves as in
+1.1. The path from ``rst_ctl_n`` to those outputs is bounded in the
+cluster's constraints to 500 ps inside the cluster, with the port's output
+budget on top; the chip need not time it, since a master holds the port
+idle under its own reset.
 
 Estimates
 ---------

@@ -42,7 +42,9 @@ its own clock, so that every functional register sees a reset that is
 synchronous in assertion and release. The core domain leaves reset 4
 ``clk`` cycles after ``rst_n`` is sampled high, and the control domain 4
 ``clk_ctl`` cycles after ``rst_ctl_n`` is sampled high. A reset pulse must
-last at least 4 cycles of its clock.
+last at least 4 cycles of its clock. The control port's ready and valid
+outputs fall as soon as ``rst_ctl_n`` falls, without a ``clk_ctl`` edge
+(*Resets and the control port*).
 
 Data formats
 ------------
@@ -263,7 +265,10 @@ Resets and the control port
 
 While ``rst_ctl_n`` is asserted, and until the control domain leaves
 reset, ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low and
-``ctl_bvalid`` and ``ctl_rvalid`` are low. An access that had already
+``ctl_bvalid`` and ``ctl_rvalid`` are low, from the moment ``rst_ctl_n``
+falls: they are cleared asynchronously, and the timing constraints bound
+that path to 500 ps inside the cluster. A response that
+was due or waiting when the reset fell is not given. An access that had already
 reached the core domain completes there, so a write in flight takes effect,
 and its response is discarded. After the control domain leaves reset, the
 ready signals stay low until the core domain has no access outstanding. No

@@ -641,17 +641,23 @@ second fault runs take the failure bits' reset out of a copy of the RTL
 (``make check-tile-xprop-bits-fault``, ``check-cluster-xprop-bits-fault``).
 
 The runs of ``check-md-control-reset`` also judge the read that each
-control reset cuts (``make check-md-control-cut``). A read of ``RBIST``
-whose address was taken just before the reset is answered with
-``ctl_rvalid`` high 6 ``clk`` cycles after ``rst_ctl_n`` fell, while it is
-still low. The control domain takes its reset through the synchronizer's
-two plain stages, two ``clk_ctl`` edges after ``rst_ctl_n`` falls, and the
-slave answers in those edges, where *Resets and the control port* in the
-interface specification has the valid signals low. The same run on release
-1.1's RTL, in a scratch folder, printed the same line, and release 1.0 has
-the same slave and synchronizer. The check fails and is listed as open,
-since release 2.0 keeps the port function of 1.1. The cut read of a tile's ``STATUS``,
-which takes longer, is discarded as specified.
+control reset cuts (``make check-md-control-cut``): no response may be seen
+from the fall of ``rst_ctl_n`` to the next read. Releases 1.0 and 1.1, and
+the first candidate of 2.0, failed it: a read of ``RBIST`` whose address
+was taken just before the reset was answered with ``ctl_rvalid`` high 6
+``clk`` cycles after ``rst_ctl_n`` fell, while it was still low, because the
+control domain takes its reset through the synchronizer's two plain stages,
+two ``clk_ctl`` edges after ``rst_ctl_n`` falls, and the slave answered in
+those edges, where *Resets and the control port* in the interface
+specification has the valid signals low. Release 2.0 masks the port's ready
+and valid signals with the synchronizer's first stages, which clear without
+a clock (specification, *Spine*, *Resets*), and the check
+passes. Its fault run (``make check-md-control-cut-fault``) takes the mask
+off ``ctl_rvalid`` in a copy of the RTL and must see that answer again, 6
+``clk`` cycles after ``rst_ctl_n`` fell with ``rst_ctl_n`` low. The cut read
+of a tile's ``STATUS``, which takes longer, is discarded as specified. The
+lockstep test of ``ctl_axil`` holds the port open, so its comparison with
+1.1's form covers the clock gates and not the mask.
 
 Clock gates
 -----------

@@ -95,6 +95,18 @@ check-md-control-cut: $(MD_CHECKS)/control_reset.log
 	grep -h -E '^(pass|FAIL)  md_control_cut_' $<
 	test "$$(grep -c '^pass  md_control_cut_' $<)" = 2
 
+# The read response without the reset's mask at the port: the cut read of
+# RBIST is then answered while rst_ctl_n is still low, as it was in
+# releases 1.0 to 2.0's first candidate.
+MD_CONTROL_UNMASKED := 's/assign rvalid = rvalid_q \&\& port_open;/assign rvalid = rvalid_q;/'
+
+.PHONY: check-md-control-cut-fault
+check-md-control-cut-fault: $(MD_CHECKS)/models.done
+	$(call md_rtl_fault,control_unmasked,ctl_axil.sv,$(MD_CONTROL_UNMASKED),+rounds= +control_reset_round)
+	grep -E '^FAIL  md_control_cut_first  a read of RBIST cut by the control reset: rvalid 1, .* clk cycles after rst_ctl_n fell, with rst_ctl_n 0, ' \
+	  $(MD_CHECKS)/rtl_fault_control_unmasked.log
+	test "$$(grep -c -E '^FAIL  md_control_(kept|march)_' $(MD_CHECKS)/rtl_fault_control_unmasked.log)" = 0
+
 # The control reset also clears the tile's bits, the reorder bits once
 # loaded, or the reorder bits while the test runs. No port carries that
 # reset into these modules, so the copies name it from the cluster above.
@@ -103,7 +115,7 @@ check-md-control-cut: $(MD_CHECKS)/control_reset.log
 MD_CONTROL_TILE := 's/sram_failed <= sram_failed | mismatch;/sram_failed <= mma_cluster.control_reset_n ? sram_failed | mismatch : 6\x27b0;/'
 MD_CONTROL_LOADED := 's/slots_free_seen <= slots_free;/slots_free_seen <= slots_free; if (!mma_cluster.control_reset_n) rbist_sram_fault <= \x270;/'
 MD_CONTROL_RUNNING := 's/failed <= failed | mismatch;/failed <= mma_cluster.control_reset_n ? failed | mismatch : \x270;/'
-MD_CONTROL_ANSWERED := '/if (!rst_n) begin/,/end/ { s/state <= IDLE;/state <= core_reset_n ? state : IDLE;/; s/request <= 1.b0;/request <= core_reset_n \&\& request;/; s/rvalid <= 1.b0;/rvalid <= core_reset_n \&\& rvalid;/; }'
+MD_CONTROL_ANSWERED := '/if (!rst_n) begin/,/end/ { s/state <= IDLE;/state <= core_reset_n ? state : IDLE;/; s/request <= 1.b0;/request <= core_reset_n \&\& request;/; s/rvalid_q <= 1.b0;/rvalid_q <= core_reset_n \&\& rvalid_q;/; }'
 
 check-md-control-reset-fault: $(MD_CHECKS)/models.done
 	$(call md_rtl_fault,control_tile,mbist.sv,$(MD_CONTROL_TILE),+rounds= +control_reset_round)

@@ -3,6 +3,7 @@ module ctl_axil
 (
   input  logic        clk_ctl,
   input  logic        rst_n,
+  input  logic        port_open,
   input  logic        core_reset_n,
   input  logic        test_mode,
 
@@ -57,6 +58,21 @@ module ctl_axil
   logic   data_clock;
   logic   read_write;
   logic   read_clock;
+  logic   awready_q;
+  logic   wready_q;
+  logic   arready_q;
+  logic   bvalid_q;
+  logic   rvalid_q;
+
+  // port_open falls with the reset input at once, before this domain's
+  // registers take the reset two edges later, so the ready and valid
+  // signals are low for the whole of the reset. Handshakes are judged on
+  // the port's signals, so nothing is taken or answered while they are low.
+  assign awready = awready_q && port_open;
+  assign wready = wready_q && port_open;
+  assign arready = arready_q && port_open;
+  assign bvalid = bvalid_q && port_open;
+  assign rvalid = rvalid_q && port_open;
 
   // A new access starts only while the core domain is out of reset and the
   // bridge has finished the previous handshake, which after a reset of this
@@ -70,12 +86,12 @@ module ctl_axil
   always_ff @(posedge clk_ctl) begin
     if (!rst_n) begin
       state <= IDLE;
-      awready <= 1'b0;
-      wready <= 1'b0;
-      arready <= 1'b0;
-      bvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q <= 1'b0;
       bresp <= RESP_OKAY;
-      rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       rresp <= RESP_OKAY;
       request <= 1'b0;
       request_write <= 1'b0;
@@ -88,25 +104,30 @@ module ctl_axil
       case (state)
         IDLE: begin
           if (core_ready && choose_read) begin
-            arready <= 1'b1;
+            arready_q <= 1'b1;
             last_was_write <= 1'b0;
             state <= READ_ACCEPT;
           end
           else if (core_ready && (awvalid || wvalid)) begin
-            awready <= 1'b1;
-            wready <= 1'b1;
+            awready_q <= 1'b1;
+            wready_q <= 1'b1;
             last_was_write <= 1'b1;
             state <= WRITE_ACCEPT;
           end
         end
 
-        // arvalid has been high since the choice, so the address arrives now
+        // arvalid has been high since the choice, so the address arrives
+        // now, unless the reset has closed the port in between
         READ_ACCEPT: begin
-          arready <= 1'b0;
-          request <= 1'b1;
-          request_write <= 1'b0;
-          request_address <= araddr[19:2];
-          state <= WAIT_CORE;
+          arready_q <= 1'b0;
+          if (port_open) begin
+            request <= 1'b1;
+            request_write <= 1'b0;
+            request_address <= araddr[19:2];
+            state <= WAIT_CORE;
+          end
+          else
+            state <= IDLE;
         end
 
         // address and data in either order, readies low in a core reset
@@ -117,8 +138,8 @@ module ctl_axil
           end
           if (data_arrives)
             data_taken <= 1'b1;
-          awready <= core_reset_n && !(address_taken || address_arrives);
-          wready <= core_reset_n && !(data_taken || data_arrives);
+          awready_q <= core_reset_n && !(address_taken || address_arrives);
+          wready_q <= core_reset_n && !(data_taken || data_arrives);
           if ((address_taken || address_arrives) && (data_taken || data_arrives)) begin
             address_taken <= 1'b0;
             data_taken <= 1'b0;
@@ -133,11 +154,11 @@ module ctl_axil
           if (!core_reset_n || core_done) begin
             request <= 1'b0;
             if (request_write) begin
-              bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
               bresp <= core_reset_n ? core_resp : RESP_SLVERR;
             end
             else begin
-              rvalid <= 1'b1;
+              rvalid_q <= 1'b1;
               rresp <= core_reset_n ? core_resp : RESP_SLVERR;
             end
             state <= RESPOND;
@@ -147,11 +168,11 @@ module ctl_axil
         // RESPOND, and the codes that no state uses
         default: begin
           if (bvalid && bready) begin
-            bvalid <= 1'b0;
+            bvalid_q <= 1'b0;
             state <= IDLE;
           end
           if (rvalid && rready) begin
-            rvalid <= 1'b0;
+            rvalid_q <= 1'b0;
             state <= IDLE;
           end
         end

@@ -82,6 +82,7 @@ module mma_cluster
 
   logic                              core_reset_n;
   logic                              control_reset_n;
+  logic                              control_port_open;
   logic                              output_credit_open;
   logic                              source_credit_start;
 
@@ -183,16 +184,18 @@ module mma_cluster
   // resets
   reset_sync u_core_reset (
     .clk      (clk),
-    .rst_in_n (rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_reset_n)
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_reset_n),
+    .rst_early_n()
   );
 
   reset_sync u_control_reset (
     .clk      (clk_ctl),
-    .rst_in_n (rst_ctl_n),
-    .test_mode(test_mode),
-    .rst_out_n(control_reset_n)
+    .rst_in_n   (rst_ctl_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (control_reset_n),
+    .rst_early_n(control_port_open)
   );
 
   // each tile takes a copy of the core reset registered beside it
@@ -341,6 +344,7 @@ module mma_cluster
   ctl_axil u_axil (
     .clk_ctl            (clk_ctl),
     .rst_n              (control_reset_n),
+    .port_open          (control_port_open),
     .core_reset_n       (core_reset_n),
     .test_mode          (test_mode),
     .awvalid            (ctl_awvalid),

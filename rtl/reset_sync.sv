@@ -2,7 +2,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_early_n
 );
 
   logic [1:0] sync_n;
@@ -30,5 +31,10 @@ module reset_sync (
 
   assign bypass_n = rst_in_n || !test_mode;
   assign rst_out_n = test_mode ? bypass_n : hold_n[1];
+
+  // The first stages' output, low at once when rst_in_n falls and high two
+  // edges before rst_out_n, for outputs that must be low for the whole of
+  // the reset, before the registers behind them take it.
+  assign rst_early_n = test_mode ? bypass_n : sync_n[1];
 
 endmodule

@@ -417,6 +417,15 @@ accepted, or a write whose address and data are both in, is answered
 SLVERR at once. A write missing its address or data waits and is performed
 after the reset.
 
+``rst_ctl_n`` also closes the control port at once. The control
+synchronizer's first stages clear without a clock when it falls, and their
+output (``rst_early_n``, high two edges before the domain leaves reset)
+masks ``ctl_awready``, ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid`` and
+``ctl_rvalid`` in ``ctl_axil``, which judges its handshakes on the masked
+signals. So for the two ``clk_ctl`` edges before its registers take the
+reset nothing is accepted or answered, and a read whose address handshake
+the mask cut goes back to idle without a request.
+
 A control reset alone resets ``ctl_axil``, which lowers ``request``. An
 access that the bridge has already captured completes in the core domain
 and raises ``done``, and the bridge returns to idle when it sees

@@ -65,9 +65,13 @@ module ctl_axil_lockstep_tb;
 
   always #5 clk_ctl = ~clk_ctl;
 
+  // The port stays open: the reset's mask at the port is judged by the
+  // march diagnosis run's reads cut by the control reset, and here 1.1's
+  // form, which has no mask, is the reference.
   ctl_axil gated (
     .clk_ctl            (clk_ctl),
     .rst_n              (rst_n),
+    .port_open          (1'b1),
     .core_reset_n       (core_reset_n),
     .test_mode          (1'b0),
     .awvalid            (awvalid),
