@@ -97,6 +97,25 @@ foreach term $sram_pins {
   puts "cts: [$sram getName]/[[$term getMTerm] getName] on [$output getName]"
 }
 
+# The tree builder sized each feed's driver for the buffers that it placed
+# below it, not for the SRAM buffers added here: in one build a BUFx4 fed
+# all eight, over 113 um, with 143 ps of slew at the next level, and the
+# registers below that net came 100 ps after the mean. Each feed's driver
+# becomes the strongest of the tree's buffers.
+dict for {name feed} $feeds {
+  foreach pin [$feed getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    set driver [$pin getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master] && $master ne "BUFx16f_ASAP7_75t_L"} {
+      replace_cell [get_cells [$driver getName]] BUFx16f_ASAP7_75t_L
+      puts "cts: [$driver getName] from $master to BUFx16f_ASAP7_75t_L for the SRAM buffers on $name"
+    }
+  }
+}
+
 # the trees evened out with the SRAMs on them
 estimate_parasitics -placement
 repair_clock_tree -max_skew 50
@@ -199,10 +218,12 @@ proc skip_level {term} {
   }
   $term disconnect
   $term connect $upper
+  dict set ::moved_onto [$upper getName] $upper
   return 1
 }
 
 set port_limit 20.0
+set ::moved_onto [dict create]
 set registers [port_registers]
 proc balance_port_registers {registers} {
   global port_limit delay_cells
@@ -237,22 +258,47 @@ proc balance_port_registers {registers} {
     }
   }
 }
+
 balance_port_registers $registers
 
-# A net that feeds SRAM buffers runs along the row of SRAMs, so registers
-# that the tree or the port step left on it slew too slowly. They move to
+# A net that feeds SRAM buffers runs along the row of SRAMs, and a net one
+# level up the tree, onto which the port step moved registers, spans the
+# area of several leaf buffers (26 reorder output registers on one such net
+# had 67 ps of clock slew against 60). Registers on either kind move to
 # buffers of their own, one beside each unit's registers, fed from the level
 # above that net by the same cell as the net's own driver, so that they keep
 # its arrival.
-dict for {name feed} $feeds {
+set relieved [dict merge $feeds $::moved_onto]
+set uppers {}
+dict for {name feed} $relieved {
   set driver [net_driver $feed]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
+  lappend uppers [[[$driver findITerm A] getNet] getName]
+  # each unit's registers in groups within 20 um of a group's first, since
+  # one buffer at the centre of a reorder port's 11 registers left 69 ps of
+  # clock slew at the farthest
   set units [dict create]
+  set seeds [dict create]
+  set reach [expr {20 * [ord::microns_to_dbu 1]}]
   foreach pin [$feed getITerms] {
     if {![$pin isOutputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
-      dict lappend units [lindex [split [[$pin getInst] getName] .] 0] $pin
+      set unit [lindex [split [[$pin getInst] getName] .] 0]
+      lassign [[$pin getInst] getLocation] x y
+      set group ""
+      dict for {key seed} $seeds {
+        lassign $seed seed_unit seed_x seed_y
+        if {$seed_unit eq $unit && abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          set group $key
+          break
+        }
+      }
+      if {$group eq ""} {
+        set group "${unit}_[dict size $seeds]"
+        dict set seeds $group [list $unit $x $y]
+      }
+      dict lappend units $group $pin
     }
   }
   dict for {unit sinks} $units {
@@ -279,9 +325,10 @@ dict for {name feed} $feeds {
   }
 }
 
-# the registers moved off the SRAM feeds balanced again, without going back
+# the registers moved off those nets balanced again, without going back to
+# them or further up
 estimate_parasitics -placement
-set ::held_nets [dict keys $feeds]
+set ::held_nets [concat [dict keys $relieved] $uppers]
 balance_port_registers $registers
 
 # limits first, then setup at the slow corner and hold at both

@@ -198,8 +198,8 @@ if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < $timing_m
     }
   }
 
-  # A buffer where the wire itself is too slow: one for each net, for the
-  # loads still over, halfway between the driver and their centre. A
+  # A buffer where the wire itself is too slow, for the loads still over,
+  # halfway between the driver and their centre. A
   # driver still over its capacitance after resizing has all its loads
   # moved behind the buffer, so that it drives half the wire.
   set buffers 0
@@ -221,23 +221,45 @@ if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < $timing_m
   dict for {net pins} $over {
     dict set over $net [lsort -unique $pins]
   }
+  # Loads far apart get a buffer for each group, each group's loads within
+  # 40 um of its first: one buffer for four clock gates beside the driver
+  # and one 190 um away drove 200 um of wire, 368 ps of slew at SS.
+  set reach [expr {40 * [ord::microns_to_dbu 1]}]
   dict for {net pins} $over {
     set driver [sta::sta_to_db_pin [dict get $drivers $net]]
     lassign [$driver getAvgXY] - driver_x driver_y
-    set sum_x 0
-    set sum_y 0
+    set groups {}
     foreach pin $pins {
       lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] - load_x load_y
-      set sum_x [expr {$sum_x + $load_x}]
-      set sum_y [expr {$sum_y + $load_y}]
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] seed_x seed_y members
+        if {abs($load_x - $seed_x) + abs($load_y - $seed_y) <= $reach} {
+          lset groups $index [list $seed_x $seed_y [concat $members [list [list $pin $load_x $load_y]]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $load_x $load_y [list [list $pin $load_x $load_y]]]
+      }
     }
-    set count [llength $pins]
-    set middle [list [ord::dbu_to_microns [expr {($sum_x / $count + $driver_x) / 2}]] \
-      [ord::dbu_to_microns [expr {($sum_y / $count + $driver_y) / 2}]]]
-    set label "eco_slew_[incr buffers]"
-    insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4f_ASAP7_75t_R -location $middle \
-      -buffer_name $label -net_name ${label}_out
-    puts "eco: buffer at $middle for $count loads of $net"
+    foreach group $groups {
+      set members [lindex $group 2]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set count [llength $members]
+      set middle [list [ord::dbu_to_microns [expr {($sum_x / $count + $driver_x) / 2}]] \
+        [ord::dbu_to_microns [expr {($sum_y / $count + $driver_y) / 2}]]]
+      set label "eco_slew_[incr buffers]"
+      insert_buffer -load_pins [get_pins [lmap member $members { lindex $member 0 }]] -buffer_cell BUFx4f_ASAP7_75t_R \
+        -location $middle -buffer_name $label -net_name ${label}_out
+      puts "eco: buffer at $middle for $count loads of $net"
+    }
   }
   if {[dict get $found setup] < $timing_margin} {
     repair_timing -setup -setup_margin $timing_margin
@@ -261,7 +283,7 @@ if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < $timing_m
   check_placement -verbose
 
   extract $results/9_eco.repaired.spef
-  puts "eco: after [violations]"
+  puts "eco: after [violations], with the test inputs free [llength [limit_pins]] pins over a limit"
 }
 
 check_supplies $results 9_eco
