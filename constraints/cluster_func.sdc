@@ -102,11 +102,3 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock clk_ctl [get_ports rst_ctl_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n rst_ctl_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ctl_n}]
-# rst_ctl_n also closes the control port at once: the synchronizer's first
-# stages clear without a clock and mask the ready and valid outputs, before
-# the registers take the reset. That assertion has no clock edge to meet, so
-# it gets the same 500 ps inside the cluster, and the output delay of the
-# port's budget comes on top. The release through the same stages is timed
-# from clk_ctl as usual.
-set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_ctl_n] \
-  -to [get_ports {ctl_awready ctl_wready ctl_arready ctl_bvalid ctl_rvalid}]

@@ -931,10 +931,10 @@ before it could complete a handshake in them. In 2.0 the five ready and
 valid outputs fall with ``rst_ctl_n`` itself, without a ``clk_ctl`` edge,
 as *Resets and the control port* in the interface specification has them
 (test plan, *March diagnosis*). Outside that reset the port behaves as in
-1.1. The path from ``rst_ctl_n`` to those outputs is bounded in the
-cluster's constraints to 500 ps inside the cluster, with the port's output
-budget on top; the chip need not time it, since a master holds the port
-idle under its own reset.
+1.1. The path from ``rst_ctl_n`` to those outputs runs through the
+clear pins of the control synchronizer's first flip-flops and one gate;
+static timing does not follow a clear pin to its flip-flop's output, so it
+is not timed, like every other path of an asynchronous reset.
 
 Estimates
 ---------

@@ -266,8 +266,9 @@ Resets and the control port
 While ``rst_ctl_n`` is asserted, and until the control domain leaves
 reset, ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low and
 ``ctl_bvalid`` and ``ctl_rvalid`` are low, from the moment ``rst_ctl_n``
-falls: they are cleared asynchronously, and the timing constraints bound
-that path to 500 ps inside the cluster. A response that
+falls: they are cleared asynchronously, through the clear pins of the
+control synchronizer's first flip-flops and one gate, a path that static
+timing does not follow. A response that
 was due or waiting when the reset fell is not given. An access that had already
 reached the core domain completes there, so a write in flight takes effect,
 and its response is discarded. After the control domain leaves reset, the
