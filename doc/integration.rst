@@ -860,10 +860,11 @@ register addresses, timing budgets, outline and power grid are those of
 1.0, and the chip integrates it as it did 1.1. What differs is the clock
 gates that it adds to the registers written under a write condition
 (specification, *Clock gates*), and with them the layout of both levels,
-which was built again from synthesis. The figures below come from the
-release run of 2.0 (commit ``d1f36fa``, run record *Release 2.0*) unless
-another run is named, and supersede those of the same kind above, which
-describe the layout of release 1.0.
+which was built again from synthesis, and the control port's ready and
+valid signals, which now fall with ``rst_ctl_n`` (below). The figures below
+come from the release run of 2.0 (commit ``2ffff5e``, run record *Release
+2.0*) unless another run is named, and supersede those of the same kind
+above, which describe the layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -876,26 +877,26 @@ describe the layout of release 1.0.
      - 72.17 mW
    * - power under the virus, cluster (estimate)
      - 736.6 mW
-     - 682 mW
+     - 681.7 mW
    * - static drop at the virus power, tile and cluster
      - 0.237%, 1.49%
-     - 0.237%, 1.56% (``VDD``) and 1.47% (``VSS``)
+     - 0.237%, 1.45% (``VDD``) and 1.47% (``VSS``)
    * - clock gates, tile and spine
      - 5, 344
      - 290, 364
    * - clock buffers and inverters, tile and spine
      - 253, 1,277
-     - 556, 1,211
+     - 556, 1,221
    * - insertion delay of ``clk`` in the tile, at its registers (SS)
      - 219.4 to 241.8 ps
      - 230.2 to 255.6 ps
    * - mean insertion delay of ``clk`` and ``clk_ctl`` in the cluster
        (SS, the flow's final report)
      - 426.8 and 436.4 ps
-     - 448.0 and 470.1 ps
+     - 431.1 and 441.5 ps
    * - skew of ``clk`` across the cluster, with each tile's own latency
      - 63.5 ps
-     - 84.5 ps
+     - 75.9 ps
    * - scan chains
      - tile 4,766 and 4,767, spine 4,193, 4,192, 4,201, 4,201 and 102
      - tile 4,766 and 4,767, spine 4,196, 4,197, 4,197, 4,197 and 102
@@ -905,9 +906,9 @@ network: the clock pins of the token metadata and the result entries are
 still for all but a few percent of cycles (run record *Implementation of
 release 2.0*). The chip's power and drop budgets for the cluster can be
 lowered accordingly. The drop maps of both levels are in the release
-record. The cluster's worst drop on ``VDD`` is 1.56%, against 1.46% in
-release 1.0, at a repair buffer beside the reorder SRAMs, within the
-cluster's share of 2.0%.
+record. The cluster's worst drop is 1.47% on ``VSS`` and 1.45% on ``VDD``,
+against 1.46% in release 1.0, at the reorder SRAMs, within the cluster's
+share of 2.0%.
 
 The tile has more clock buffers, one or more below each of its 290 gates,
 and its insertion delay is 10 to 14 ps longer. Its timing views state it,
@@ -919,9 +920,9 @@ SDC of both levels, and the cluster's virus activity, charged power and
 bumps. On the build of the release run both Liberty checks passed at the
 slow, typical and fast corners (the tile's 1,328 and the cluster's 3,944
 port arcs within 5 ps or 3% of the routed timing), both fault runs were
-caught, and the virus activity annotated all 1,272,840 pins of the two
-netlists. The charged-power tables and the manifest need the sign-off
-runs' drop analyses and are written once the cluster's sign-off is done.
+caught, and the virus activity annotated all 1,267,589 pins of the two
+netlists. The charged-power tables (72.17 and 681.73 mW) and the manifest
+were written from the release run's sign-off reports.
 
 One behaviour of the control port differs from releases 1.0 and 1.1,
 during ``rst_ctl_n`` only. There, a read whose address was taken just

@@ -499,8 +499,8 @@ control logic at each level. The bench sees the design only at its ports:
 the runs ``march`` and ``reset_values`` of the earlier bench are one run,
 ``march``, which times each march from the response of its start write and
 checks ``IDLE`` against the beats at output 0 (see *Runs*). In the release
-run of 2.0 the tile caught 28 of 30 and 19 of 20; the cluster's mutation
-check had not finished when this was written.
+run of 2.0 the tile caught 28 of 30 and 19 of 20, the cluster 28 of 30 and 20 of 20
+(release run of ``2ffff5e``).
 In the release run of 1.0 the tile caught 29 of 30 and 18 of 20, the
 cluster 29 of 30 and 20 of 20.
 
@@ -521,7 +521,18 @@ The survivors of 2.0 act only inside the design, so no port can show them:
   weakness of the bench;
 - the result registers' hold (``result_out.sv`` line 198, tile draw, as
   in 1.0): it changes output fields while their valid is low, and the
-  interface defines those fields only with their valid.
+  interface defines those fields only with their valid;
+- the accumulator's read enable with its first-beat term stuck at true
+  (``accumulate.sv`` line 72, cluster draw, tile 6): the accumulator SRAM
+  is then also read for the first beat of a token, whose sum starts from
+  zero (line 87), so the word read is never used and only power changes;
+- a clock gate's test enable stuck at one (``clock_gate.sv`` line 8,
+  cluster draw, column gate 3 of tile 4's array): that column's registers
+  are then clocked while the array is idle. They carry the array's data,
+  which, as we read ``pe_array.sv`` and ``accumulate.sv``, is used only
+  with valid bits held in registers outside that gate, so no output
+  changes and only power does. A test that counts the clock edges behind
+  each gate would catch it; none is written yet.
 They stay as listed weaknesses of the bench.
 
 Netlist checks

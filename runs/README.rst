@@ -8,8 +8,9 @@ staging write of ``tile_regs`` with constant selects (``665411a``), which
 the mutation report called for (``mutants-tool-fault``), the failure bits
 of release 1.1 (``march-diagnosis-1.1``), and the clock gates of release
 2.0, which rest on the power measurement of 1.1 (``power-1.1``), with the
-reset synchronizer's bypass that the cluster's crossing check called for
-(``implementation-2.0``).
+reset synchronizer's bypass that the cluster's crossing check called for,
+and the control port's mask under ``rst_ctl_n`` that the project's test of
+a cut read called for (``implementation-2.0``).
 
 One row for each run that decided something, at the commit it ran on.
 WNS and TNS are setup at SS in function, hold is the worst hold slack at
@@ -381,3 +382,82 @@ netlists that the repository does not hold in that form.
      - 0
      - 11,063
      - implementation-2.0
+   * - release 2.0, release run of the first candidate (clean clone,
+       release bars), stopped with the session
+     - both
+     - d1f36fa
+     - tile: SIGNOFF PASS (29 passed); own checks 25 passed, 1 failed
+       (``check-md-control-cut``); cluster: 21 checks passed, stopped in
+       DRC
+     - +30.9 / --
+     - 0
+     - +7.4 / --
+     - 0
+     - 0
+     - 5,754 / --
+     - release-2.0
+   * - release 2.0, control port masked by the reset: cluster built again
+       from synthesis, sign-off checks of structure to slack
+     - cluster
+     - df72b63 (working tree)
+     - equivalence, crossings, slack (42 of 42) passed; flat timing +20.8
+       / +4.6 ps; skew 91.0 ps; then with the record: exceptions failed
+       (a bound that matches no path), clocks failed (26 pins, 66.58 ps)
+     - +24.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 10,956
+     - implementation-2.0
+   * - release 2.0, the bound taken out, moved registers relieved
+     - cluster
+     - working tree after df72b63
+     - ``make check-cluster-skew`` failed: 132.3 ps, registers below an
+       SRAM feed driven by a ``BUFx4``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - implementation-2.0
+   * - release 2.0, SRAM feeds driven by ``BUFx16f``
+     - cluster
+     - working tree after df72b63
+     - skew 74.7 ps; flat timing +20.8 / +7.4 ps; electrical failed (one
+       test enable at 357 ps), then after the ECO's grouping clocks failed
+       (one register, 68.9 ps)
+     - +32.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - --
+     - implementation-2.0
+   * - release 2.0, moved registers grouped within 20 um
+     - cluster
+     - 1a95c0c, cb537ca
+     - skew 75.9 ps; worst register clock slew 36.6 ps at TT (scratch
+       script); record written for size, placement, routing and slack
+     - +31.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,992
+     - implementation-2.0
+   * - release 2.0, make signoff from a clean clone with the release bars
+       (the release run), then make handoff
+     - both
+     - 2ffff5e
+     - SIGNOFF PASS at both levels (tile 29 passed, cluster 30 passed);
+       every own check passed (27 passed, 0 failed); both Liberty checks
+       passed; 7,537 s
+     - +30.9 / +31.2
+     - 0
+     - +7.4 / +7.3
+     - 0
+     - 0
+     - 5,754 / 10,992
+     - release-2.0

@@ -160,14 +160,83 @@ reported, because the check compared the whole ``STATUS`` word and release
 The check now compares the bits it was written for, and the march
 diagnosis test judges the failure bits (commit ``eb34074``).
 
+The control port under ``rst_ctl_n``
+------------------------------------
+
+The release run of ``d1f36fa`` passed every own check but one, ``make
+check-md-control-cut``: a read of ``RBIST`` whose address was taken just
+before ``rst_ctl_n`` fell was answered with ``ctl_rvalid`` high 6 ``clk``
+cycles later, while the reset was still low. The control domain takes its
+reset through the synchronizer's two plain stages, two ``clk_ctl`` edges
+after ``rst_ctl_n`` falls, and the slave answered in those edges; releases
+1.0 and 1.1 do the same, and the interface specification has the valid
+signals low for the whole reset. Commit ``df72b63`` masks the port's three
+ready and two valid signals with the synchronizer's first stages, which
+clear without a clock, and lets ``ctl_axil`` judge its handshakes on the
+masked signals, so that nothing is accepted or answered in those edges.
+The check then passed, a new fault run with the mask taken off
+``ctl_rvalid`` failed as it should, and the locked bench, the control
+reset's tests and the lockstep test of ``ctl_axil`` passed on the RTL.
+
+The spine's netlist changed with it, so the cluster was implemented again
+from synthesis on the same tile. Each run below is a build of the cluster
+in the working tree, judged by the checks named:
+
+- The ECO stage stopped with RSZ-3006: a driver still over its capacitance
+  limit after resizing was passed as a load to the buffer that it should
+  drive. It now moves all its loads behind the buffer (commit
+  ``02c16df``); the routed layout's 25 slew and 5 capacitance misses then
+  ended at 0.
+- Sign-off's exceptions check failed a bound of 1,500 ps from
+  ``rst_ctl_n`` to the five masked outputs, which had been added to the
+  constraints with the mask: ``1 of 8 exceptions match no path in any
+  mode``. Static timing does not follow a clear pin to its flip-flop's
+  output, so the path it named does not exist for the timer; the bound was
+  taken out (commit ``cb537ca``).
+- Sign-off's clocks check failed on that layout: ``slew/func/TT: 66.581 ps
+  (at most 60), g_port[1].u_reorder.out_tag[0]$_DFFE_PP_/CLK; 26 of 16893
+  pins over``. The port step had moved 26 reorder output registers one
+  level up the tree, onto ``clknet_10_10__f_clk``, a net spread over 110 by
+  42 um. Registers moved onto any net now get buffers of their own beside
+  them, as those on an SRAM feed already did.
+- The next layout's skew across the cluster was 132.3 ps (limit 100 ps):
+  the reorder BIST's registers and the reorder port 1 registers came about
+  100 ps after the mean. They all hung below ``clknet_8_3_0_clk``, one of
+  the nets that feed the SRAM buffers, which a ``BUFx4`` drove, sized by
+  the tree builder for its own load, with all eight SRAM buffers added
+  along 113 um of the SRAM row; the next level saw 143 ps of slew. The
+  tree stage now makes each feed's driver a ``BUFx16f``, and the
+  estimated skew after the tree fell from 109.1 to 59.0 ps; ``make
+  check-cluster-skew`` gave 74.7 ps on that layout.
+- Sign-off's electrical check then found one pin over the slew limit,
+  ``g_port[0].u_reorder.u_data_gate.u_icg/SE`` at 357 ps at SS (at most
+  320): the ECO stage had put one buffer before five clock gates' test
+  enables, four beside the driver and one 190 um away. It now gives each
+  group of loads within 40 um of each other a buffer of its own; the pin
+  then read 160 ps with the flow's extraction, and sign-off's electrical
+  check passed, 13 of 13.
+- Sign-off's clocks check on that layout found one register over:
+  ``slew/func/TT: 68.886 ps (at most 60),
+  g_port[1].u_reorder.out_valid$_DFF_P_/CLK``, behind the one buffer that
+  the port's 11 moved registers had been given at their centre. Each
+  unit's moved registers are now grouped within 20 um, a buffer for each
+  group. A scratch timing script (OpenROAD, TT, the flow's extracted
+  wires; not kept) gave 65.1 ps at that pin before the change, where
+  sign-off gave 68.9, and 36.6 ps for the worst register clock pin after
+  it; ``make check-cluster-skew`` then gave 75.9 ps.
+
+The last three fixes are commit ``1a95c0c``. The final layout is that of
+the release run (run record *Release 2.0*).
+
 Power
 -----
 
 The power of both levels was measured with the scripts of the 1.1
-measurement (``make power gate-energy``) on the build of ``0718b3a``, whose
-tile is the final one; the cluster's final layout differs from it only in
-the clock buffers of the 24 reorder output registers (above). 1.1 figures
-are those of the run record *Power of release 1.1*.
+measurement (``make power``) on the final layouts: the build of the
+working tree at ``2ffff5e``, whose DEFs have the checksums of the release
+run's. The gate energies (``make gate-energy``) come from the build of
+``0718b3a``, whose tile is the final one. 1.1 figures are those of the run
+record *Power of release 1.1*.
 
 Virus, by class
 ~~~~~~~~~~~~~~~
@@ -181,16 +250,16 @@ power. mW:
 class                        tile 0   tile 0   spine    spine    cluster   cluster
 run                          1.1      2.0      1.1      2.0      1.1       2.0
 ===========================  =======  =======  =======  =======  ========  ========
-clock buffers and inverters  4.746    3.383    5.472    5.300    43.440    32.364
-clock gates (ICG)            0.012    0.117    0.159    0.172    0.255     1.108
-flops' clock pins            11.227   5.029    7.106    6.791    96.909    47.012
-**clock network**            15.985   8.529    12.737   12.263   140.604   80.481
-registers, other             5.653    6.409    5.567    5.027    51.070    56.902
-combinational                4.986    4.755    16.548   17.940   58.552    58.157
-standard cells               26.624   19.693   34.852   35.229   250.226   195.542
+clock buffers and inverters  4.746    3.383    5.472    5.272    43.440    32.336
+clock gates (ICG)            0.012    0.117    0.159    0.183    0.255     1.119
+flops' clock pins            11.227   5.029    7.106    6.751    96.909    46.972
+**clock network**            15.985   8.529    12.737   12.206   140.604   80.424
+registers, other             5.653    6.409    5.567    5.089    51.070    56.964
+combinational                4.986    4.755    16.548   17.694   58.552    57.911
+standard cells               26.624   19.693   34.852   34.989   250.226   195.302
 SRAMs, Liberty               27.712   27.712   44.071   44.071   265.767   265.767
 SRAMs, charged               24.000   24.000   24.000   24.000   216.000   216.000
-**total**                    78.336   71.405   102.923  103.300  731.993   677.309
+**total**                    78.336   71.405   102.923  103.060  731.993   677.069
 ===========================  =======  =======  =======  =======  ========  ========
 
 =============================  ==========  ==========  ==========  ==========
@@ -198,12 +267,12 @@ count                          tile, 1.1   tile, 2.0   spine, 1.1  spine, 2.0
 =============================  ==========  ==========  ==========  ==========
 flops                          9,533       9,533       16,893      16,893
 clock gates                    5           290         344         364
-clock buffers and inverters    253         556         1,277       1,171
+clock buffers and inverters    253         556         1,277       1,221
 other cells                    30,193      21,414
 =============================  ==========  ==========  ==========  ==========
 
 In the 2.0 measurement the eight tiles range from 71.41 to 72.05 mW, and the
-spine with eight copies of tile 0 is 674.54 mW (729.61 mW in the 1.1
+spine with eight copies of tile 0 is 674.30 mW (729.61 mW in the 1.1
 measurement).
 
 The tile's clock network falls by 7.46 mW. Its flops' clock pins fall by
@@ -213,11 +282,12 @@ themselves add 0.11 mW. Against this the gated flops' other power rises by
 0.76 mW. Their data inputs still toggle while their clock is stopped, and
 the token metadata's 3,584 flops alone draw 0.56 mW this way.
 
-The spine's gated groups save 0.29 mW of clock pins, but its combinational
-power rises by 1.39 mW. The new layout has 7,936 repair buffers where 1.1
-had 7,054 (10.78 against 8.41 mW) and 12,227 hold buffers where it had
-7,146, and its synthesized gates draw 0.76 mW less. The rise comes from the
-new implementation of the cluster, not from the gates.
+The spine's flops' clock pins draw 0.36 mW less, but its combinational
+power rises by 1.15 mW. On the build of ``0718b3a``, whose combinational
+power was 17.94 mW, the layout had 7,936 repair buffers where 1.1 had 7,054
+(10.78 against 8.41 mW) and 12,227 hold buffers where it had 7,146, while
+its synthesized gates drew 0.76 mW less; the rise comes from the new
+implementation of the cluster, not from the gates.
 
 The tile by unit
 ~~~~~~~~~~~~~~~~
@@ -254,15 +324,15 @@ figure for power in use. mW:
 class             tile 0   tile 0   spine    spine    cluster   cluster
 run               1.1      2.0      1.1      2.0      1.1       2.0
 ================  =======  =======  =======  =======  ========  ========
-clock network     15.771   8.442    12.628   12.154   138.863   79.753
-registers, other  4.137    4.982    6.489    5.850    39.192    45.574
-combinational     5.464    5.268    15.104   16.749   59.100    58.935
-standard cells    25.372   18.692   34.220   34.754   237.155   184.263
-**total**         77.084   70.404   102.291  102.825  718.922   666.030
+clock network     15.771   8.442    12.628   12.097   138.863   79.696
+registers, other  4.137    4.982    6.489    5.985    39.192    45.709
+combinational     5.464    5.268    15.104   16.452   59.100    58.638
+standard cells    25.372   18.692   34.220   34.535   237.155   184.044
+**total**         77.084   70.404   102.291  102.606  718.922   665.811
 ================  =======  =======  =======  =======  ========  ========
 
-Under the balanced stream the tile saves 6.68 mW and the cluster 52.9 mW
-(7.4%), and the spine rises by 0.53 mW. In the 2.0 measurement the eight
+Under the balanced stream the tile saves 6.68 mW and the cluster 53.1 mW
+(7.4%), and the spine rises by 0.32 mW. In the 2.0 measurement the eight
 tiles range from 70.23 to 70.53 mW.
 
 Measured and expected saving
@@ -278,25 +348,27 @@ virus, mW                         tile 0        spine         cluster
 ================================  ============  ============  ============
 expected (1.1 measurement)        5.81 to 8.37  0.26 to 0.35  46.7 to 67.3
 gated groups' flops, 1.1          6.389         0.289
-gated groups' flops, 2.0          0.883         0.004
+gated groups' flops, 2.0 (a)      0.883         0.004
 total, 1.1 measurement            78.336        102.923       731.993
-total, 2.0 measurement            71.405        103.300       677.309
-measured saving                   6.931         -0.377        54.684
+total, 2.0 measurement            71.405        103.060       677.069
+measured saving                   6.931         -0.137        54.924
 ================================  ============  ============  ============
 
+(a) on the build of ``0718b3a``.
+
 The tile saves 6.93 mW (8.8%), inside the expected range, and the cluster
-54.7 mW (7.5%). In the spine the gated groups saved 0.29 mW, as expected,
+54.9 mW (7.5%). In the spine the gated groups saved 0.29 mW, as expected,
 and the new layout's buffers cost more.
 
 The goals of 2.0 are 73.5 mW for the tile and 692.4 mW for the cluster, on
-sign-off's figures. The 2.0 measurement gives 71.41 mW and 677.31 mW, 2.1
-and 15.1 mW inside them. In the 1.1 measurement our figures were 0.93%
+sign-off's figures. The 2.0 measurement gives 71.41 mW and 677.07 mW, 2.1
+and 15.3 mW inside them. In the 1.1 measurement our figures were 0.93%
 (tile) and 1.07% (spine) below sign-off's on the same databases.
 
 Sign-off's own figures on the final layouts, which the goals are judged
-on, are 72.17 mW for the tile (its whole run, ``SIGNOFF PASS``) and 682 mW
-for the cluster (its power check with each tile copy counted by that run),
-against 79.07 and 736.6 mW for release 1.1: 8.7% and 7.4% lower. Our
+on, are 72.17 mW for the tile and 681.7 mW for the cluster, each
+tile copy counted by the tile's run (release run of ``2ffff5e``), against
+79.07 and 736.6 mW for release 1.1: 8.7% and 7.4% lower. Our
 figures are 1.1% below sign-off's for the tile, as they were 0.9% below on
 release 1.1.
 
@@ -304,41 +376,35 @@ Before and after
 ----------------
 
 Release 1.1's figures are those of its release run and of the measurement
-of 1.1; 2.0's are those of the release run of ``d1f36fa`` unless marked.
+of 1.1; 2.0's are those of the release run of ``2ffff5e`` unless marked.
 Power, drop and paths through SRAMs are estimates.
 
 =====================================  ====================  ====================
 figure                                 1.1                   2.0
 =====================================  ====================  ====================
 tile power under the virus (sign-off)  79.07 mW              72.17 mW
-cluster power under the virus          736.6 mW              682 mW (a)
+cluster power under the virus          736.6 mW              681.7 mW
 tile clock network (our measurement)   15.99 mW              8.53 mW
-spine clock network                    12.74 mW              12.26 mW (b)
+spine clock network                    12.74 mW              12.21 mW (a)
 tile, balanced stream                  77.08 mW              70.40 mW
-cluster, balanced stream               718.9 mW              666.0 mW (b)
+cluster, balanced stream               718.9 mW              665.8 mW (a)
 tile logic cells, synthesized          34,668                25,354
-spine logic cells, synthesized         40,795 (c)            40,373
+spine logic cells, synthesized         40,795 (b)            40,510
 tile cell area (sign-off)              6,338.8 um2           5,754.1 um2
-spine cell area (sign-off)             10,656.4 um2          11,063.3 um2 (d)
+spine cell area (sign-off)             10,656.4 um2          10,991.7 um2
 clock gates, tile and spine            5, 344                290, 364
-clock buffers and inverters            253, 1,277            556, 1,211
+clock buffers and inverters            253, 1,277            556, 1,221
 tile insertion delay at registers      219.4 to 241.8 ps     230.2 to 255.6 ps
-cluster skew of ``clk``                63.5 ps               84.5 ps
+cluster skew of ``clk``                63.5 ps               75.9 ps
 tile setup at SS, hold at FF           +26.7 ps, +8.8 ps     +30.9 ps, +7.4 ps
-cluster setup at SS, hold at FF        +11.2 ps, +6.4 ps     passed (e)
-flat timing, setup and hold            +5.8 ps, +8.8 ps      +9.4 ps, +7.4 ps
+cluster setup at SS, hold at FF        +11.2 ps, +6.4 ps     +31.2 ps, +7.3 ps
+flat timing, setup and hold            +5.8 ps, +8.8 ps      +20.8 ps, +7.4 ps
 tile drop, ``VDD`` and ``VSS``         0.237%                0.237%, 0.236%
-cluster drop, ``VDD`` and ``VSS``      1.488% (worst)        1.56%, 1.47%
+cluster drop, ``VDD`` and ``VSS``      1.488% (worst)        1.45%, 1.47%
 =====================================  ====================  ====================
 
-(a) the cluster's power check with the record written, on the same layout,
-before the release run. (b) the 2.0 measurement on ``0718b3a``, whose
-spine differs from the final one in the clock buffers of 24 registers.
-(c) the synthesis of the patched RTL, which the ECO copied cones from.
-(d) the cluster's record run on ``14721d5``. (e) the release run's slack
-check passed at both corners and modes; its figures were not yet printed
-when this was written, and the flow's final report gives +9.3 ps and +8.3
-ps.
+(a) our measurement on the final layouts (above). (b) the synthesis of
+the patched RTL, which the ECO copied cones from.
 
 .. image:: ../doc/images/tile_ir_2.0_VDD.png
    :alt: static drop on VDD of the routed tile of release 2.0
