@@ -43,6 +43,7 @@ CI_LANE_TILE := function-tile check-latency check-latency-fault check-virus-rate
   check-cluster-xprop-bits-fault check-md-bist-rtl check-md-bist-rtl-fault check-md-control-reset \
   check-md-control-reset-fault check-lockstep check-lockstep-fault
 CI_LANE_LAYOUT := tile-synth tile-gplace tile-equivalence check-tile-layout early-tile cluster-synth early-cluster \
+  check-reset-stages check-reset-stages-fault \
   check-tile-slvt check-slvt-fault check-handoff-liberty-tile check-handoff-liberty-tile-fault
 CI_STEPS := $(CI_LANE_CLUSTER) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 CI_LOGS := build/ci
@@ -74,7 +75,7 @@ SIGNOFF_LANE_CHECKS := check-latency check-virus-rates check-tile-xprop check-cl
   check-tile-scan check-tile-scan-fault check-cluster-scan check-cluster-scan-fault check-flat-timing \
   check-bist-netlist check-bist-netlist-fault check-md-bist-rtl check-md-bist-rtl-fault \
   check-md-bist-netlist check-md-bist-netlist-fault check-md-control-reset check-md-control-reset-fault check-md-control-cut check-md-control-cut-fault \
-  check-lockstep check-lockstep-fault report-clock-trees
+  check-lockstep check-lockstep-fault check-reset-stages check-reset-stages-fault report-clock-trees
 SIGNOFF_LOGS := build/signoff-lanes
 .PHONY: signoff signoff-tile signoff-cluster run-steps
 signoff:

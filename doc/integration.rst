@@ -485,7 +485,9 @@ AXI4-Lite slave. Both are active low, may be asserted asynchronously and
 must last at least 4 cycles of their clock. Each passes its own reset
 synchronizer and then two further flip-flops on its clock, so every
 functional register sees a reset that is synchronous in assertion and
-release. The constraints bound each reset's wire to its synchronizer to
+release. Only the control port's five ready and valid outputs take
+``rst_ctl_n`` at once, from the synchronizer's first flip-flops. The
+constraints bound each reset's wire to its synchronizer to
 500 ps from the pin, and the recovery check there had +265.5 ps at SS
 (sign-off ddeff27). In shift mode ``test_mode`` bypasses both
 synchronizers, and the resets then reach the registers directly, timed
@@ -525,11 +527,15 @@ Each reset alone
        a line whose write was cut.
      - ``+test=core_reset`` (twice in mid-traffic)
    * - ``rst_ctl_n`` alone
-     - The AXI4-Lite slave and its ready and valid signals go low. An
-       access that had reached the core domain completes there and its
-       response is dropped. After the reset the ready signals stay low until
-       the core domain has no access outstanding. Tile and cluster registers
-       keep their values, and traffic on the data ports goes on.
+     - The ready and valid signals go low at once, and the AXI4-Lite slave
+       takes the reset two or three ``clk_ctl`` edges later. An access
+       whose handshakes the slave completes in between, unseen by the
+       master, is performed with its own address and data. An access that
+       had reached the core domain completes there and its response is
+       dropped. After the reset the ready signals stay low until the core
+       domain has no access outstanding. Apart from such accesses, tile and
+       cluster registers keep their values, and traffic on the data ports
+       goes on.
      - ``+test=control_reset`` (in mid-traffic)
 
 The router of every source port and the receiver of every output port must

@@ -42,9 +42,9 @@ its own clock, so that every functional register sees a reset that is
 synchronous in assertion and release. The core domain leaves reset 4
 ``clk`` cycles after ``rst_n`` is sampled high, and the control domain 4
 ``clk_ctl`` cycles after ``rst_ctl_n`` is sampled high. A reset pulse must
-last at least 4 cycles of its clock. The control port's ready and valid
-outputs fall as soon as ``rst_ctl_n`` falls, without a ``clk_ctl`` edge
-(*Resets and the control port*).
+last at least 4 cycles of its clock. Only the control port's ready and
+valid outputs take ``rst_ctl_n`` earlier: they fall as soon as it falls,
+without a ``clk_ctl`` edge (*Resets and the control port*).
 
 Data formats
 ------------
@@ -263,17 +263,28 @@ domain.
 Resets and the control port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_ctl_n`` is asserted, and until the control domain leaves
-reset, ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low and
+While ``rst_ctl_n`` is asserted, and until the control domain leaves reset,
+``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low and
 ``ctl_bvalid`` and ``ctl_rvalid`` are low, from the moment ``rst_ctl_n``
-falls: they are cleared asynchronously, through the clear pins of the
-control synchronizer's first flip-flops and one gate, a path that static
-timing does not follow. A response that
-was due or waiting when the reset fell is not given. An access that had already
-reached the core domain completes there, so a write in flight takes effect,
-and its response is discarded. After the control domain leaves reset, the
-ready signals stay low until the core domain has no access outstanding. No
-later access receives the response of an earlier one. Tile and cluster
+falls. These five outputs are masked by the control synchronizer's first
+flip-flops, whose clear pins take ``rst_ctl_n``, through one gate, a path
+that static timing does not follow. The mask reaches nothing else, so the
+port accepts and answers nothing once ``rst_ctl_n`` has fallen, while the
+slave's registers take the reset synchronously, on the third rising edge of
+``clk_ctl`` after the fall (the fourth when the fall comes so close to an
+edge that the synchronizer's next flip-flop misses it). Until then they
+work on from the port's inputs and their own state, as if the port were
+open. An access whose handshakes they complete in that time is performed
+with its own address and data, though the master sees no handshake, and its
+response is not given. The port's inputs must therefore change only on
+``clk_ctl`` edges also while ``rst_ctl_n`` is low, and a master that
+asserts ``rst_ctl_n`` during an access must take that access as performed
+or not. A response that was due or waiting when the reset fell is not
+given. An access that had already reached the core domain completes there,
+so a write in flight takes effect, and its response is discarded. After the
+control domain leaves reset, the ready signals stay low until the core
+domain has no access outstanding. No later access receives the response of
+an earlier one. Apart from an access so performed, tile and cluster
 registers keep their values, and a march test that is running goes on to
 its end.
 

@@ -237,8 +237,11 @@ is asserted asynchronously and released synchronously by ``reset_sync``,
 then passes two plain flip-flops on its own clock, so every functional
 register sees a synchronous reset. A domain leaves reset 4 cycles of its
 clock after its reset is sampled high. No flip-flop outside ``reset_sync``
-has an asynchronous reset, which full scan requires. What a reset of one
-domain alone does at the ports is given in *Trutnov-MMA interface*.
+has an asynchronous reset, which full scan requires, and the synchronizer's
+first two flip-flops reach only the next one and, for ``rst_ctl_n``, the
+masks of the control port's ready and valid outputs (*Spine*, Resets). What
+a reset of one domain alone does at the ports is given in *Trutnov-MMA
+interface*.
 
 Memories
 ========

@@ -533,6 +533,7 @@ The survivors of 2.0 act only inside the design, so no port can show them:
   with valid bits held in registers outside that gate, so no output
   changes and only power does. A test that counts the clock edges behind
   each gate would catch it; none is written yet.
+
 They stay as listed weaknesses of the bench.
 
 Netlist checks
@@ -653,22 +654,32 @@ second fault runs take the failure bits' reset out of a copy of the RTL
 
 The runs of ``check-md-control-reset`` also judge the read that each
 control reset cuts (``make check-md-control-cut``): no response may be seen
-from the fall of ``rst_ctl_n`` to the next read. Releases 1.0 and 1.1, and
-the first candidate of 2.0, failed it: a read of ``RBIST`` whose address
-was taken just before the reset was answered with ``ctl_rvalid`` high 6
-``clk`` cycles after ``rst_ctl_n`` fell, while it was still low, because the
-control domain takes its reset through the synchronizer's two plain stages,
-two ``clk_ctl`` edges after ``rst_ctl_n`` falls, and the slave answered in
-those edges, where *Resets and the control port* in the interface
-specification has the valid signals low. Release 2.0 masks the port's ready
-and valid signals with the synchronizer's first stages, which clear without
-a clock (specification, *Spine*, *Resets*), and the check
-passes. Its fault run (``make check-md-control-cut-fault``) takes the mask
-off ``ctl_rvalid`` in a copy of the RTL and must see that answer again, 6
-``clk`` cycles after ``rst_ctl_n`` fell with ``rst_ctl_n`` low. The cut read
-of a tile's ``STATUS``, which takes longer, is discarded as specified. The
-lockstep test of ``ctl_axil`` holds the port open, so its comparison with
-1.1's form covers the clock gates and not the mask.
+from the fall of ``rst_ctl_n`` to the next read. The port's ready and valid
+signals are masked by the control synchronizer's first stages, which clear
+without a clock (specification, *Spine*, *Resets*). The fault run (``make
+check-md-control-cut-fault``) takes the mask off ``ctl_rvalid`` in a copy of
+the RTL and must see the cut read of ``RBIST`` answered 6 ``clk`` cycles
+after ``rst_ctl_n`` fell, with ``rst_ctl_n`` low. The cut read of a tile's
+``STATUS``, which takes longer, is discarded as specified. The lockstep
+test of ``ctl_axil`` holds the port open, so its comparison with 1.1's form
+covers the clock gates and not the mask.
+
+Because the mask changes without a clock, it must reach nothing but those
+outputs: a register or clock-gate enable behind it could take a cut access
+in part, some bits before the reset and some not. ``make
+check-reset-stages`` follows the combinational fanout of every register
+with an asynchronous clear in the cluster's synthesized netlist through the
+timing graph, and fails on any register data pin, clock-gate enable or
+other input that it reaches outside that register's own synchronizer.
+Output ports are listed. On the current netlist each of the four first
+stages reaches only the next flip-flop of its synchronizer, and the control
+synchronizer's second stage also the five masked outputs. The fault run
+(``make check-reset-stages-fault``) synthesizes a copy of the RTL in which
+``ctl_axil`` takes the write data's handshake from the masked ``wready``,
+and must see that stage reach the data clock gate's enable and
+``request``. A simulation without delays cannot show such a path, since
+every register sees the mask fall at once, and no simulation with delays
+is run.
 
 Clock gates
 -----------

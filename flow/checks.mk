@@ -27,6 +27,41 @@ check-slvt-fault:
 	! $(PYTHON) scripts/check_slvt.py slvt_fault tests/cases/slvt_over.def > $(CHECKS)/slvt_fault.log
 	grep "^FAIL  slvt_fault  30.00% SLVT (3 of 10 standard cells)" $(CHECKS)/slvt_fault.log
 
+# reset synchronizers' first stages in the cluster's synthesized netlist
+
+.PHONY: check-reset-stages check-reset-stages-fault
+
+RESET_STAGES := $(CHECKS)/reset_stages
+RESET_STAGES_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TILE_SLOW_LIB)
+
+# $(call reset_stages,NETLIST,LOG)
+reset_stages = mkdir -p $(RESET_STAGES) && \
+  PLATFORM_DIR=$(PLATFORM_DIR) RESET_NETLIST=$(1) RESET_TOP=mma_cluster RESET_LIBERTY="$(RESET_STAGES_LIBERTY)" \
+  sta -no_splash -exit scripts/check_reset_stages.tcl > $(2) 2>&1 || status=$$?; \
+  grep -E "^(pass|FAIL|note|reach) " $(2) || tail -n 20 $(2); \
+  test "$${status:-0}" = 0 && grep -q "^reset_stages: 0 failed$$" $(2)
+
+check-reset-stages: $(CLUSTER)/synth.v
+	$(call reset_stages,$(CLUSTER)/synth.v,$(RESET_STAGES)/cluster.log)
+
+# ctl_axil taking the write data's handshake from the masked wready, so that
+# the control synchronizer's second stage reaches the write's registers and
+# the data clock gate's enable without a clock edge
+RESET_STAGES_MASKED := 's/assign data_arrives = wvalid \&\& wready_q;/assign data_arrives = wvalid \&\& wready;/'
+
+check-reset-stages-fault: $(CLUSTER)/synth.v
+	rm -rf $(RESET_STAGES)/fault && mkdir -p $(RESET_STAGES)/fault
+	cp -r rtl $(RESET_STAGES)/fault/rtl
+	sed -i -e $(RESET_STAGES_MASKED) $(RESET_STAGES)/fault/rtl/ctl_axil.sv
+	! cmp -s rtl/ctl_axil.sv $(RESET_STAGES)/fault/rtl/ctl_axil.sv
+	$(CLUSTER_SYNTH_ENV) HARD_BLOCK_LEFS=$(abspath $(TILE_LEF)) HARD_BLOCK_LIBS=$(abspath $(TILE_SLOW_LIB)) \
+	  $(call synthesize_in,$(RESET_STAGES)/fault,mma_cluster,$(CLUSTER_SDC),$(RESET_STAGES)/fault)
+	! ( $(call reset_stages,$(RESET_STAGES)/fault/synth.v,$(RESET_STAGES)/fault.log) )
+	grep -E '^FAIL  reset_stages_u_control_reset\.sync_n\[1\]\S*  ' $(RESET_STAGES)/fault.log
+	grep -E '^reach  u_control_reset\.sync_n\[1\]\S*  u_axil\.u_data_gate\.u_icg/ENA ' $(RESET_STAGES)/fault.log
+	grep -E '^reach  u_control_reset\.sync_n\[1\]\S*  u_axil\.request\S*/D ' $(RESET_STAGES)/fault.log
+	grep -E '^pass  reset_stages_u_core_reset\.sync_n\[1\]\S*  ' $(RESET_STAGES)/fault.log
+
 # channels between tiles
 
 TILE_ABSTRACT ?= $(or $(TILE_LEF),build/tile/mma_tile.lef)

@@ -64,10 +64,11 @@ module ctl_axil
   logic   bvalid_q;
   logic   rvalid_q;
 
-  // port_open falls with the reset input at once, before this domain's
-  // registers take the reset two edges later, so the ready and valid
-  // signals are low for the whole of the reset. Handshakes are judged on
-  // the port's signals, so nothing is taken or answered while they are low.
+  // port_open falls without a clock when the reset input falls, so it only
+  // masks the five outputs and reaches no register or clock gate. Until the
+  // reset reaches rst_n the registers go on from the unmasked signals, so
+  // an access whose handshakes they see is taken whole, with its own address
+  // and data, though the master sees no handshake.
   assign awready = awready_q && port_open;
   assign wready = wready_q && port_open;
   assign arready = arready_q && port_open;
@@ -79,8 +80,8 @@ module ctl_axil
   // domain also waits out an access that had already crossed.
   assign core_ready = core_reset_n && !core_busy;
 
-  assign address_arrives = awvalid && awready;
-  assign data_arrives = wvalid && wready;
+  assign address_arrives = awvalid && awready_q;
+  assign data_arrives = wvalid && wready_q;
   assign choose_read = arvalid && (!(awvalid || wvalid) || last_was_write);
 
   always_ff @(posedge clk_ctl) begin
@@ -116,18 +117,13 @@ module ctl_axil
           end
         end
 
-        // arvalid has been high since the choice, so the address arrives
-        // now, unless the reset has closed the port in between
+        // arvalid has been high since the choice, so the address arrives now
         READ_ACCEPT: begin
           arready_q <= 1'b0;
-          if (port_open) begin
-            request <= 1'b1;
-            request_write <= 1'b0;
-            request_address <= araddr[19:2];
-            state <= WAIT_CORE;
-          end
-          else
-            state <= IDLE;
+          request <= 1'b1;
+          request_write <= 1'b0;
+          request_address <= araddr[19:2];
+          state <= WAIT_CORE;
         end
 
         // address and data in either order, readies low in a core reset
@@ -167,11 +163,11 @@ module ctl_axil
 
         // RESPOND, and the codes that no state uses
         default: begin
-          if (bvalid && bready) begin
+          if (bvalid_q && bready) begin
             bvalid_q <= 1'b0;
             state <= IDLE;
           end
-          if (rvalid && rready) begin
+          if (rvalid_q && rready) begin
             rvalid_q <= 1'b0;
             state <= IDLE;
           end

@@ -33,8 +33,8 @@ module reset_sync (
   assign rst_out_n = test_mode ? bypass_n : hold_n[1];
 
   // The first stages' output, low at once when rst_in_n falls and high two
-  // edges before rst_out_n, for outputs that must be low for the whole of
-  // the reset, before the registers behind them take it.
+  // edges before rst_out_n. It changes without a clock, so it may only mask
+  // output ports, and no register or clock-gate enable may read it.
   assign rst_early_n = test_mode ? bypass_n : sync_n[1];
 
 endmodule

@@ -58,7 +58,7 @@ scheme = "reset"
 from = ["rst_ctl_n"]
 to = ["u_control_reset.sync_n"]
 modes = ["func"]
-reason = "rst_ctl_n is asserted asynchronously and released through two flip-flops on clk_ctl, followed by two more that every control register sees"
+reason = "rst_ctl_n is asserted asynchronously and released through two flip-flops on clk_ctl; every control register takes it from two more plain flip-flops, and the first two reach nothing else but the masks of the five ready and valid output ports"
 
 [[allow]]
 what = "unread_input"

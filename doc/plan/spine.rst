@@ -421,10 +421,13 @@ after the reset.
 synchronizer's first stages clear without a clock when it falls, and their
 output (``rst_early_n``, high two edges before the domain leaves reset)
 masks ``ctl_awready``, ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid`` and
-``ctl_rvalid`` in ``ctl_axil``, which judges its handshakes on the masked
-signals. So for the two ``clk_ctl`` edges before its registers take the
-reset nothing is accepted or answered, and a read whose address handshake
-the mask cut goes back to idle without a request.
+``ctl_rvalid`` at the port and reaches nothing else. Every register and
+clock-gate enable of ``ctl_axil`` works from the unmasked signals, which
+change only on clock edges, so the slave goes on as if the port were open
+until its registers take the reset two or three edges later. An access
+whose handshakes it completes in that time raises ``request`` with its own
+address and data, which were loaded on the same edge, and its response is
+masked.
 
 A control reset alone resets ``ctl_axil``, which lowers ``request``. An
 access that the bridge has already captured completes in the core domain
