@@ -66,10 +66,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A buffer of its own for each SRAM, beside it, fed from the net one level
-# above the nearest leaf's buffer. The SRAM's clock pins load 25 fF each,
-# so the buffer is a strong one, and its own wire and load take about the
-# time of the level that it skips.
+# A buffer of its own for each SRAM, beside it, one level above the
+# nearest leaf's buffer. The SRAM's clock pins load 25 fF each, so the
+# buffer is a strong one, and its own wire and load take about the time of
+# the level that it skips. The SRAM buffers of one tree net hang from a
+# driver of their own, fed from the same net as that net's driver, because
+# on the tree's net itself they loaded a branch that the tree builder had
+# balanced without them: in one build seven of them, 100 um apart, gave
+# that net 54 ps of slew, and the registers two levels below came 85 ps
+# after the mean.
 set feeds [dict create]
 foreach term $sram_pins {
   set sram [$term getInst]
@@ -80,14 +85,27 @@ foreach term $sram_pins {
       list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] [lindex $entry 0]
     }]] 0 1]
     set leaf_buffer [lindex [lmap pin [$leaf getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    set parent_buffer [lindex [lmap pin [$parent_net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
+    set tree_net [[$parent_buffer findITerm A] getNet]
+    if {![dict exists $feeds [$tree_net getName]]} {
+      set tree_driver [lindex [lmap pin [$tree_net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
+      set label "clock_sram_feed_[dict size $feeds]"
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $label]
+      set feed [odb::dbNet_create $block ${label}_out]
+      $feed setSigType CLOCK
+      [$driver findITerm A] connect [[$tree_driver findITerm A] getNet]
+      [$driver findITerm Y] connect $feed
+      $driver setLocation {*}[$tree_driver getLocation]
+      $driver setPlacementStatus PLACED
+      dict set feeds [$tree_net getName] $feed
+      puts "cts: $label beside [$tree_driver getName] for the SRAM buffers on [$tree_net getName]"
+    }
+    set feed [dict get $feeds [$tree_net getName]]
     set name "clock_[string map {. _ \\ {} [ {} ] {}} [$sram getName]]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
     set output [odb::dbNet_create $block ${name}_out]
-    set parent_net [[$leaf_buffer findITerm A] getNet]
-    set parent_buffer [lindex [lmap pin [$parent_net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
-    set feed [[$parent_buffer findITerm A] getNet]
     [$buffer findITerm A] connect $feed
-    dict set feeds [$feed getName] $feed
     [$buffer findITerm Y] connect $output
     $output setSigType CLOCK
     $buffer setLocation $x $y
@@ -95,25 +113,6 @@ foreach term $sram_pins {
   }
   $term connect $output
   puts "cts: [$sram getName]/[[$term getMTerm] getName] on [$output getName]"
-}
-
-# The tree builder sized each feed's driver for the buffers that it placed
-# below it, not for the SRAM buffers added here: in one build a BUFx4 fed
-# all eight, over 113 um, with 143 ps of slew at the next level, and the
-# registers below that net came 100 ps after the mean. Each feed's driver
-# becomes the strongest of the tree's buffers.
-dict for {name feed} $feeds {
-  foreach pin [$feed getITerms] {
-    if {![$pin isOutputSignal]} {
-      continue
-    }
-    set driver [$pin getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match BUF* $master] && $master ne "BUFx16f_ASAP7_75t_L"} {
-      replace_cell [get_cells [$driver getName]] BUFx16f_ASAP7_75t_L
-      puts "cts: [$driver getName] from $master to BUFx16f_ASAP7_75t_L for the SRAM buffers on $name"
-    }
-  }
 }
 
 # the trees evened out with the SRAMs on them
