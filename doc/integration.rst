@@ -548,7 +548,7 @@ resets against the cluster's are these.
 
    * - link
      - rule for the chip's side
-     - margin found by the protocol models
+     - margin
    * - source ports
      - the router leaves reset no more than 8 cycles after the cluster,
        which returns its 8 credits a port from the 16th edge after ``rst_n``
@@ -560,13 +560,16 @@ resets against the cluster's are these.
        its first credit no earlier than 16 cycles after its own reset ends.
        The cluster takes credits from 8 cycles after ``rst_n`` is sampled
        high.
-     - 10 cycles (a receiver leaving reset at the edge that samples
-       ``rst_n`` high may return its first credit 6 cycles later)
+     - 5 cycles (a receiver that leaves reset 8 cycles before the cluster
+       may return its first credit 11 cycles after its own reset ends)
 
-The margins are those of the models in *Protocol models*, which start the
-receiver's reset no earlier than the edge that samples ``rst_n`` high. The
-testbench runs the routers leaving reset 8 cycles after the cluster and the
-receivers 8 cycles before it, then the other way round.
+The cluster takes a credit that is set on the 7th edge after ``rst_n`` is
+sampled high or later, which gives the output ports' margin. The models in
+*Protocol models* give the source ports' margin. They cover receivers that
+leave reset from 1 to 12 edges after ``rst_n`` is sampled high, where the
+margin is at least 10 cycles. The testbench runs the routers leaving
+reset 8 cycles after the cluster and the receivers 8 cycles before it, then
+the other way round.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,8 +685,9 @@ What the cluster assumes of the router and the receiver
        edge, into its allocator with the remaining 650 ps of the cycle,
        sends one beat for each credit and never holds more than 8
    * - router
-     - sends the beats of a token back to back on one port, tokens in
-       sequence order, with ``srcN_last`` on the token's ``S``-th beat
+     - sends the beats of a token on one port with no other token's beats
+       between them, tokens in sequence order, with ``srcN_last`` on the
+       token's ``S``-th beat
    * - router
      - is reset with ``rst_n`` and leaves reset no more than 8 cycles after
        the cluster

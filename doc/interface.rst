@@ -112,13 +112,14 @@ cycles after the cluster does, so that no returned credit meets a router in
 reset. Afterwards the cluster returns one credit for each beat that leaves
 the ingress buffer. ``srcN_credit`` comes straight from a flip-flop.
 
-The beats of a token are contiguous on its port and tokens on a port arrive
-in sequence order. The destination tile and the sequence tag are taken from
-the token's first beat. The token ends after exactly ``S`` beats, where
-``S`` is the destination tile's ``SLICES`` register when the first beat is
-granted. Software changes ``SLICES`` only while no token for that tile waits
-at any port, because a waiting token is framed with the new value. Two faults in a token
-are recorded and do not change its framing:
+The beats of a token are contiguous on its port, with no other token's
+beats between them. The sender may pause between them. Tokens on a port
+arrive in sequence order. The destination tile and the sequence tag are
+taken from the token's first beat. The token ends after exactly ``S``
+beats, where ``S`` is the destination tile's ``SLICES`` register when the
+first beat is granted. Software changes ``SLICES`` only while no token for
+that tile waits at any port, because a waiting token is framed with the new
+value. Two faults in a token are recorded and do not change its framing:
 
 - a later beat whose ``srcN_expert`` differs from the first beat's sets
   ``EXPERT_ERROR`` of the port, and the beat stays in the token;
@@ -234,11 +235,11 @@ AXI4-Lite slave on ``clk_ctl``, south edge: ``ctl_awvalid``,
 There is no protection input.
 
 Accesses are 32-bit and word aligned. The two low address bits are ignored.
-A write whose ``ctl_wstrb`` is not ``4'b1111`` is refused. The slave
-performs one access at a time. A write takes its address and data in either
-order or together. When a read and a write are both waiting, the order in
-which they are performed is free, so software that needs an order waits for
-the first response.
+A write whose ``ctl_wstrb`` is not ``4'b1111`` is refused with SLVERR at
+any address. The slave performs one access at a time. A write takes its
+address and data in either order or together. When a read and a write are
+both waiting, the order in which they are performed is free, so software
+that needs an order waits for the first response.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +259,9 @@ the first response.
 
 A refused or decode-error write changes nothing. The read data of a
 response other than OKAY is zero. Every address is served in the core
-domain.
+domain. Without a reset, the response comes within 5 ``clk_ctl`` cycles of
+the access's last handshake, and within 2 for the cluster window and the
+addresses above it.
 
 Resets and the control port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +296,8 @@ domain, the control side ends it with SLVERR and read data zero, whether or
 not the core domain performed it. The ready signals then stay low until the
 core domain leaves reset. Every register of the core domain returns to its
 reset value. The weight store keeps its contents, except for a line whose
-write was cut by the reset.
+write was cut by the reset. A core reset during a tile's march test leaves
+that tile's SRAM contents undefined, so the weights are written again.
 
 The control side samples the core domain's reset on ``clk_ctl`` edges. A
 read, or a write whose address and data have both been accepted, that is
@@ -488,7 +492,8 @@ Cluster registers
 Any other address of the cluster window gives DECERR. A start of the
 reorder march test is refused with SLVERR unless every tile is quiet,
 every reorder slot of every port is free and the test is not already
-running. The test covers the eight reorder
+running. A write of ``RBIST`` with bit 0 clear is accepted and does nothing,
+also while the test runs. The test covers the eight reorder
 SRAMs, ends within 1,024 cycles and leaves them zero. ``FAILED`` is loaded
 when the test finishes, together with ``DONE``.
 

@@ -98,13 +98,14 @@ computed the tokens.
 Each port has 64 slots, so the largest ``G`` is 64, at which one token
 takes every slot. The slots also cover the time a slot is held. A token's
 first beat reserves its slots on edge 3. In the balanced stream its last
-beat is written on edge 7, and its result beats leave the tile 18 and 20
-cycles later (*Tile*, section Pipeline), reach their reorder slots and
-drain 5 edges after that and return to dispatch's count about 4 edges
-later (*Spine*, sections Combine, Reorder and Frees). A slot is thus held
-for about 33 cycles. At one result beat a cycle a port keeps about 33
-slots in use, and the other 31 cover the cycles in which tokens wait at a
-tile, a queue or the output credits. These figures follow from the
+beat is written on edge 7, and its result beats leave the tile 19 and 21
+cycles later, because each group reads its first slice one cycle before
+its last (*Tile*, section Pipeline). They reach their reorder slots and
+drain 5 edges after that and return to dispatch's count 3 edges later
+(*Spine*, sections Combine, Reorder and Frees). The token's two slots are
+thus held for 31 and 33 cycles. At one result beat a cycle a port keeps
+about 32 slots in use, and the other 32 cover the cycles in which tokens
+wait at a tile, a queue or the output credits. These figures follow from the
 pipeline tables. The balanced run measures one output beat a cycle on
 every port.
 

@@ -257,9 +257,11 @@ this write never waits, and a port takes at most one beat a cycle.
      - the tile's input register holds ``res_credit``
 
 The spine thus returns a credit 5 cycles after its result beat when the
-beat's port is free. Six credits cover a loop of six cycles at one result
-a cycle, and at the balanced stream's one result every two cycles a beat
-can wait 7 cycles in the buffer before the tile waits for a credit.
+beat's port is free. The tile adds a returned credit to its count one edge
+after its input register takes it, so the loop is seven cycles and six
+credits carry six results in seven cycles. At the balanced stream's one
+result every two cycles a beat can wait in the buffer until its grant on
+edge a + 8, 6 edges after its write, before the tile waits for a credit.
 
 Reorder
 ~~~~~~~
@@ -301,7 +303,10 @@ Frees
 Queue frees (``dsp_free_*``, 10 bits a tile) pass a register on their way
 west and a register at the west end before they lower the queue count.
 Slot frees (one bit a port) leave the reorder buffer from a register and
-pass a register at the middle and one at the west end.
+pass a register at the middle and one at the west end. A drain thus reaches
+the framer's count of free slots 3 edges later and, through dispatch's
+all-free register and the copy in ``cluster_regs``, the start check of the
+reorder march test 5 edges later.
 
 Control
 -------

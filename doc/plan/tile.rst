@@ -224,9 +224,9 @@ buffer limits the tile to 9 beats in 17 cycles.
 
 The tile holds 6 result credits after ``rst_n``, spends one on every result
 beat and regains one for every ``res_credit`` pulse. One result every two
-cycles continues without a wait while a credit returns within 12 cycles of
-its result beat, counted to the cycle in which the tile's input register
-holds the pulse.
+cycles continues without a wait while a credit returns within 10 cycles of
+its result beat, counted from the edge on which the output register takes
+the beat to the edge on which the tile's input register takes the pulse.
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +257,13 @@ Idle and quiet
 write pointer equals its head, the sequencer holds no batch, no beat is
 between the queue read and the accumulator, the result buffer holds no
 reserved entry, all 6 result credits are back and the march test is not
-running. ``cfg_quiet`` is ``ENABLE`` clear and ``IDLE`` set, registered, and
-changes on the same edge as ``ENABLE``. A weight read or write, a write of
-``SLICES``, ``GROUPS`` or ``BATCH`` and a start of the march test are
-refused unless ``cfg_quiet`` is set.
+running. ``IDLE`` is registered from these conditions and rises 3 edges
+after the tile's last result beat is written into its reorder buffer, one
+edge after that beat's credit reaches the count. ``cfg_quiet`` is
+``ENABLE`` clear and ``IDLE`` set, registered, and changes on the same edge
+as ``ENABLE``. A weight read or write, a write of ``SLICES``, ``GROUPS`` or
+``BATCH`` and a start of the march test are refused unless ``cfg_quiet`` is
+set.
 
 Clock gating
 ------------
