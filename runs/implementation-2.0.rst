@@ -15,16 +15,16 @@ Synthesis
 The gates take out the feedback multiplexers of the gated registers, so
 the tile's synthesized cells fell by more than the plan's estimate (30,600):
 
-=======================  ============  ============  ============
-figure                   1.0           1.1 (patch)   2.0
-=======================  ============  ============  ============
-tile, synthesized cells  35,219        34,672        25,358
-tile, registers          9,528         9,533         9,533
-tile, synthesized area   9,085.6 um2   9,075.4 um2   8,308.3 um2
-spine, synthesized cells 40,486        40,802        40,380
-tile, clock gates        5             5             290
-spine, clock gates       344           344           364
-=======================  ============  ============  ============
+========================  ============  ============  ============
+figure                    1.0           1.1 (patch)   2.0
+========================  ============  ============  ============
+tile, synthesized cells   35,219        34,672        25,358
+tile, registers           9,528         9,533         9,533
+tile, synthesized area    9,085.6 um2   9,075.4 um2   8,308.3 um2
+spine, synthesized cells  40,486        40,802        40,380
+tile, clock gates         5             5             290
+spine, clock gates        344           344           364
+========================  ============  ============  ============
 
 The tile's outline is release 1.0's, so the cells fill 50.0% of its core
 at the floorplan, where 1.0's met the aim of 54%. The floorplan check reports that
