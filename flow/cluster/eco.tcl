@@ -286,6 +286,62 @@ if {[llength $limit_pins] || $change != 0 || [dict get $found setup] < $timing_m
   puts "eco: after [violations], with the test inputs free [llength [limit_pins]] pins over a limit"
 }
 
+# ports beside a tile
+# The south pins begin at tile 5's east edge, so the M7 track of the first
+# pin runs 48 nm from the tile's abstract, which obstructs M6 up to its
+# boundary, and no via from that track to M6 can stand beside the tile. The
+# router had taken such a net down to M6 at its cell in the channel rows,
+# with two spacing faults that no later round cleared. The one cell on the
+# net of each port whose pin stands within 0.2 um of a tile's side moves
+# into the spine's first row straight above the pin, so the net climbs past
+# the tile on M7.
+set beside {}
+set reach [expr {[ord::microns_to_dbu 0.2]}]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin [$term getBBox]
+  foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "mma_tile"} {
+      continue
+    }
+    set box [$tile getBBox]
+    set near_edge [expr {abs([$pin xMin] - [$box xMax]) <= $reach || abs([$pin xMax] - [$box xMin]) <= $reach}]
+    set within [expr {[$pin yMin] >= [$box yMin] && [$pin yMax] <= [$box yMax]}]
+    if {$near_edge && $within && [llength [$net getITerms]] == 1} {
+      lappend beside [list [$term getName] [[lindex [$net getITerms] 0] getInst] [$pin xMin] [$box yMax]]
+    }
+  }
+}
+if {[llength $beside]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach entry $beside {
+    lassign $entry port cell x top
+    $cell setLocation $x [expr {$top + [ord::microns_to_dbu 1.08]}]
+    $cell setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach entry $beside {
+    lassign $entry port cell
+    puts "eco: [$cell getName] on $port placed at [lmap value [$cell getLocation] { ord::dbu_to_microns $value }]"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/9_eco.drc.rpt -verbose 1
+  check_antennas -report_file $results/9_eco.antennas.txt
+  set fill_cells {}
+  foreach flavour {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
 check_supplies $results 9_eco
 
 write_db $results/9_eco.odb
