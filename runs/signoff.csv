@@ -13,19 +13,19 @@ cluster,bench_src_beats_per_cycle,1
 cluster,bench_virus_end_ns,6359
 cluster,bench_virus_start_ns,5559
 cluster,bench_weight_reads_per_tile_cycle,1
-cluster,cell_area_um2,10991.7
+cluster,cell_area_um2,11077.7
 cluster,core_area_um2,123206
 cluster,die_area_um2,202074
 cluster,excepted_endpoints,16
 cluster,exceptions,7
-cluster,hold_slack_ns,0.007262
+cluster,hold_slack_ns,0.009481
 cluster,max_delays_ns,0.5
 cluster,period_ns,1
 cluster,power_mw,682
-cluster,setup_slack_ns,0.031187
-cluster,synth_cells,40517
+cluster,setup_slack_ns,0.016612
+cluster,synth_cells,40380
 cluster,timed_endpoints,72950
-cluster,wire_length_um,1.04269e+06
+cluster,wire_length_um,1.04454e+06
 tile,bench_accumulator_reads_per_tile_cycle,0
 tile,bench_accumulator_writes_per_tile_cycle,0.5
 tile,bench_cycles,6690
