@@ -947,6 +947,49 @@ clear pins of the control synchronizer's first flip-flops and one gate;
 static timing does not follow a clear pin to its flip-flop's output, so it
 is not timed, like every other path of an asynchronous reset.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 has the function, ports, register addresses, timing budgets,
+outline and power grid of 2.0, and the tile of 2.0, unchanged to its final
+DEF. The control slave's registers no longer read the mask that closes
+the port under ``rst_ctl_n`` (interface specification, *Resets and the
+control port*), and the cluster was implemented again from synthesis. The
+pin placer placed the cluster's pins again on the same edges and spans, so
+the chip takes their positions from the abstract of 2.0.1. The figures
+below come from the release run of 2.0.1 (commit ``b954d9e``, run record
+*Release 2.0.1*) and supersede those of 2.0 for the cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 2.0.1
+   * - power under the virus, cluster (estimate)
+     - 681.7 mW
+     - 681.2 mW
+   * - static drop at the virus power, cluster
+     - 1.45% (``VDD``) and 1.47% (``VSS``)
+     - 1.45% (``VDD``) and 1.47% (``VSS``)
+   * - clock buffers and inverters in the spine
+     - 1,221
+     - 1,233
+   * - mean insertion delay of ``clk`` and ``clk_ctl`` in the cluster
+       (SS, the flow's final report)
+     - 431.1 and 441.5 ps
+     - 435.7 and 456.5 ps
+   * - skew of ``clk`` across the cluster, with each tile's own latency
+     - 75.9 ps
+     - 60.1 ps
+   * - scan chains of the spine
+     - 4,196, 4,197, 4,197, 4,197 and 102
+     - 4,196, 4,197, 4,197, 4,197 and 102
+
+The first cell on ``scan_in[0]``, ``scan_in[10]`` to ``scan_in[13]``
+stands in the spine above the middle channel, since those pins lie within
+0.2 um of tile 5 or tile 6 and their nets climb past the tile on M7.
+
 Estimates
 ---------
 

@@ -10,7 +10,9 @@ of release 1.1 (``march-diagnosis-1.1``), and the clock gates of release
 2.0, which rest on the power measurement of 1.1 (``power-1.1``), with the
 reset synchronizer's bypass that the cluster's crossing check called for,
 and the control port's mask under ``rst_ctl_n`` that the project's test of
-a cut read called for (``implementation-2.0``).
+a cut read called for (``implementation-2.0``). Release 2.0.1 takes the
+control slave's registers off that mask, which reached them without a
+clock (``release-2.0.1``).
 
 One row for each run that decided something, at the commit it ran on.
 WNS and TNS are setup at SS in function, hold is the worst hold slack at
@@ -461,3 +463,54 @@ netlists that the repository does not hold in that form.
      - 0
      - 5,754 / 10,992
      - release-2.0
+   * - release 2.0.1, control slave off the port mask: cluster built again
+       from synthesis
+     - cluster
+     - 35f95c2
+     - ``make check-cluster-skew`` failed: 120.1 ps, registers two levels
+       below a tree net loaded by seven SRAM clock buffers
+     - +20.2
+     - 0
+     - +7.7
+     - 0
+     - --
+     - --
+     - release-2.0.1
+   * - release 2.0.1, SRAM buffers on a driver of their own
+     - cluster
+     - db51dbe
+     - skew 60.1 ps; flat timing +18.5 / +7.4 ps; sign-off routing failed
+       (two M6 faults of ``scan_in[0]`` beside tile 5), slack 42 of 42
+     - +16.6
+     - 0
+     - +9.5
+     - 0
+     - 2
+     - 11,078
+     - release-2.0.1
+   * - release 2.0.1, cells of ports beside a tile moved into the spine
+     - cluster
+     - 50f504d
+     - record written for size, placement, routing, slack and constraints
+       (all passed)
+     - +16.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,078
+     - release-2.0.1
+   * - release 2.0.1, make signoff from a clean clone with the release
+       bars (the release run), then make handoff
+     - both
+     - b954d9e
+     - SIGNOFF PASS at both levels (tile 29 passed, cluster 30 passed);
+       every own check passed (29 passed, 0 failed); both Liberty checks
+       passed; 5,909 s
+     - +30.9 / +16.6
+     - 0
+     - +7.4 / +9.5
+     - 0
+     - 0
+     - 5,754 / 11,078
+     - release-2.0.1
