@@ -528,8 +528,8 @@ Each reset alone
      - ``+test=core_reset`` (twice in mid-traffic)
    * - ``rst_ctl_n`` alone
      - The ready and valid signals go low at once, and the AXI4-Lite slave
-       takes the reset two or three ``clk_ctl`` edges later. An access
-       whose handshakes the slave completes in between, unseen by the
+       takes the reset on the third or fourth ``clk_ctl`` edge. An access
+       whose handshakes the slave completes before then, unseen by the
        master, is performed with its own address and data. An access that
        had reached the core domain completes there and its response is
        dropped. After the reset the ready signals stay low until the core

@@ -429,7 +429,7 @@ masks ``ctl_awready``, ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid`` and
 ``ctl_rvalid`` at the port and reaches nothing else. Every register and
 clock-gate enable of ``ctl_axil`` works from the unmasked signals, which
 change only on clock edges, so the slave goes on as if the port were open
-until its registers take the reset two or three edges later. An access
+for two or three edges, until its registers take the reset. An access
 whose handshakes it completes in that time raises ``request`` with its own
 address and data, which were loaded on the same edge, and its response is
 masked.
